@@ -1,0 +1,22 @@
+// Reset synchronizer: asynchronous assert, two-flop release
+module mslsu_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  // Scan shift must not be disturbed by the reset pins
+  assign rst_out_n = stages[1] | test_mode;
+
+endmodule
