@@ -106,8 +106,14 @@ module mslsu_return_path
     end
   end
 
+  // Reset so that the response sideband is known at the port while idle
   always_ff @(posedge clk) begin
-    if (entry_take && entry_first) begin
+    if (!rst_n) begin
+      beat_op <= '0;
+      beat_format <= '0;
+      beat_tag <= '0;
+      beat_lanes <= '0;
+    end else if (entry_take && entry_first) begin
       beat_op <= entry_op;
       beat_format <= entry_format;
       beat_tag <= entry_tag;
