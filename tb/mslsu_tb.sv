@@ -1,0 +1,1763 @@
+// Self-checking testbench of the multisample load-store unit
+module mslsu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mslsu_pkg::*;
+  import mslsu_ref_model_pkg::*;
+  import mslsu_tb_pkg::*;
+
+  // Clocks and resets
+  real core_period = 1.176;
+  real fabric_period = 1.0;
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
+
+  // Design ports
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic rf_req_valid = 1'b0;
+  logic rf_req_ready;
+  logic [1:0] rf_req_op = '0;
+  logic [2:0] rf_req_desc = '0;
+  logic [1:0] rf_req_channel = '0;
+  logic rf_req_last = 1'b0;
+  logic [11:0] rf_req_tag = '0;
+  logic [LANES-1:0] rf_req_lane_mask = '0;
+  logic [LANES*16-1:0] rf_req_x = '0;
+  logic [LANES*16-1:0] rf_req_y = '0;
+  logic [LANES*11-1:0] rf_req_layer = '0;
+  logic [LANES*3-1:0] rf_req_sample = '0;
+  logic [LANES*32-1:0] rf_req_data = '0;
+
+  logic rf_rsp_valid;
+  logic rf_rsp_ready = 1'b0;
+  logic [1:0] rf_rsp_op;
+  logic [11:0] rf_rsp_tag;
+  logic [1:0] rf_rsp_channel;
+  logic rf_rsp_last;
+  logic [LANES-1:0] rf_rsp_lane_mask;
+  logic [LANES*32-1:0] rf_rsp_data;
+
+  logic l1_req_valid;
+  logic l1_req_ready;
+  logic l1_req_write;
+  logic [5:0] l1_req_id;
+  logic [SLOTS-1:0] l1_req_lane_mask;
+  logic [SLOTS*WORD_ADDR_BITS-1:0] l1_req_addr;
+  logic [SLOTS*32-1:0] l1_req_data;
+  logic l1_rsp_valid;
+  logic l1_rsp_ready;
+  logic [5:0] l1_rsp_id;
+  logic [SLOTS*32-1:0] l1_rsp_data;
+
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic l2_req_write;
+  logic [1:0] l2_req_id;
+  logic [LINE_ADDR_BITS-1:0] l2_req_addr;
+  logic [LINE_BITS-1:0] l2_req_data;
+  logic l2_rsp_valid;
+  logic l2_rsp_ready;
+  logic l2_rsp_write;
+  logic [1:0] l2_rsp_id;
+  logic [LINE_BITS-1:0] l2_rsp_data;
+
+  mslsu dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rf_req_valid(rf_req_valid),
+    .rf_req_ready(rf_req_ready),
+    .rf_req_op(rf_req_op),
+    .rf_req_desc(rf_req_desc),
+    .rf_req_channel(rf_req_channel),
+    .rf_req_last(rf_req_last),
+    .rf_req_tag(rf_req_tag),
+    .rf_req_lane_mask(rf_req_lane_mask),
+    .rf_req_x(rf_req_x),
+    .rf_req_y(rf_req_y),
+    .rf_req_layer(rf_req_layer),
+    .rf_req_sample(rf_req_sample),
+    .rf_req_data(rf_req_data),
+    .rf_rsp_valid(rf_rsp_valid),
+    .rf_rsp_ready(rf_rsp_ready),
+    .rf_rsp_op(rf_rsp_op),
+    .rf_rsp_tag(rf_rsp_tag),
+    .rf_rsp_channel(rf_rsp_channel),
+    .rf_rsp_last(rf_rsp_last),
+    .rf_rsp_lane_mask(rf_rsp_lane_mask),
+    .rf_rsp_data(rf_rsp_data),
+    .l1_req_valid(l1_req_valid),
+    .l1_req_ready(l1_req_ready),
+    .l1_req_write(l1_req_write),
+    .l1_req_id(l1_req_id),
+    .l1_req_lane_mask(l1_req_lane_mask),
+    .l1_req_addr(l1_req_addr),
+    .l1_req_data(l1_req_data),
+    .l1_rsp_valid(l1_rsp_valid),
+    .l1_rsp_ready(l1_rsp_ready),
+    .l1_rsp_id(l1_rsp_id),
+    .l1_rsp_data(l1_rsp_data),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_write(l2_req_write),
+    .l2_req_id(l2_req_id),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_data(l2_req_data),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_write(l2_rsp_write),
+    .l2_rsp_id(l2_rsp_id),
+    .l2_rsp_data(l2_rsp_data)
+  );
+
+  // Memories around the unit
+  mslsu_l1_model l1 (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .req_valid(l1_req_valid),
+    .req_ready(l1_req_ready),
+    .req_write(l1_req_write),
+    .req_id(l1_req_id),
+    .req_lane_mask(l1_req_lane_mask),
+    .req_addr(l1_req_addr),
+    .req_data(l1_req_data),
+    .rsp_valid(l1_rsp_valid),
+    .rsp_ready(l1_rsp_ready),
+    .rsp_id(l1_rsp_id),
+    .rsp_data(l1_rsp_data)
+  );
+
+  mslsu_l2_model l2 (
+    .clk(clk_fabric),
+    .rst_n(rst_fabric_n),
+    .req_valid(l2_req_valid),
+    .req_ready(l2_req_ready),
+    .req_write(l2_req_write),
+    .req_id(l2_req_id),
+    .req_addr(l2_req_addr),
+    .req_data(l2_req_data),
+    .rsp_valid(l2_rsp_valid),
+    .rsp_ready(l2_rsp_ready),
+    .rsp_write(l2_rsp_write),
+    .rsp_id(l2_rsp_id),
+    .rsp_data(l2_rsp_data)
+  );
+
+  // Protocol on the design's output ports
+
+  mslsu_handshake_check #(
+    .WIDTH(2 + 12 + 2 + 1 + LANES + LANES * 32),
+    .NAME("rf_rsp")
+  ) rf_rsp_check (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(checks_armed),
+    .valid(rf_rsp_valid),
+    .ready(rf_rsp_ready),
+    .payload({rf_rsp_op, rf_rsp_tag, rf_rsp_channel, rf_rsp_last, rf_rsp_lane_mask, rf_rsp_data})
+  );
+
+  mslsu_handshake_check #(
+    .WIDTH(1 + 6 + SLOTS + SLOTS * WORD_ADDR_BITS + SLOTS * 32),
+    .NAME("l1_req")
+  ) l1_req_check (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(checks_armed),
+    .valid(l1_req_valid),
+    .ready(l1_req_ready),
+    .payload({l1_req_write, l1_req_id, l1_req_lane_mask, l1_req_addr, l1_req_data})
+  );
+
+  mslsu_handshake_check #(
+    .WIDTH(1 + 2 + LINE_ADDR_BITS + LINE_BITS),
+    .NAME("l2_req")
+  ) l2_req_check (
+    .clk(clk_fabric),
+    .rst_n(rst_fabric_n),
+    .enable(checks_armed),
+    .valid(l2_req_valid),
+    .ready(l2_req_ready),
+    .payload({l2_req_write, l2_req_id, l2_req_addr, l2_req_data})
+  );
+
+  // Run state
+  string test_name = "workload";
+  random_source rng;
+  random_source rf_rng;
+  surface_t surfaces [DESCRIPTORS];
+  int tag_counter = 0;
+  longint cycle_limit = 40000;
+
+  // Register-file driver
+  stimulus_t queue [$];
+  stimulus_t current;
+  bit presenting = 0;
+  longint presented_cycle = 0;
+  int idle_gap = 0;
+  int request_stalls = 0;
+
+  // Bookkeeping per accepted beat
+  longint accept_cycle [longint];
+  int instruction_of [longint];
+  longint instruction_done [int];
+  longint first_valid_of [longint];
+  int qualify [longint];
+  int accepted_beats = 0;
+
+  // L1 acknowledgements per beat, for the store responses
+  int l1_requests_of [longint];
+  int l1_acks_of [longint];
+  longint beat_of_id [64];
+
+  // Hit latency qualification
+  bit clean = 0;
+  int idle_cycles = 0;
+  int max_latency = -1;
+  int qualified = 0;
+  int split_checked = 0;
+  int max_split_excess = -99;
+
+  // Check counts
+  int responses_checked = 0;
+  int l1_checked = 0;
+  int lines_compared = 0;
+  int words_compared = 0;
+  bit l1_waiting = 0;
+
+  // Clocks
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    #(core_period / 2.0);
+    forever begin
+      clk_core = ~clk_core;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      clk_fabric = ~clk_fabric;
+      #(fabric_period / 2.0);
+    end
+  end
+
+  task automatic core_step();
+    @(posedge clk_core);
+    #(core_period * 0.1);
+  endtask
+
+  task automatic core_steps(int count);
+    repeat (count)
+      core_step();
+  endtask
+
+  task automatic fabric_step();
+    @(posedge clk_fabric);
+    #(fabric_period * 0.1);
+  endtask
+
+  // Cycle counts move at the falling edge, so every rising-edge process reads one value
+  always @(negedge clk_core)
+    core_cycle++;
+
+  always @(negedge clk_fabric)
+    fabric_cycle++;
+
+  // Driver: sample at the rising edge, drive at the falling edge
+  always @(posedge clk_core) begin
+    if (presenting && rf_req_valid === 1'b1 && rf_req_ready === 1'b1 && rst_core_n === 1'b1) begin
+      beat_accepted(current, core_cycle == presented_cycle);
+      presenting = 0;
+      idle_gap = 0;
+    end else if (!presenting) begin
+      idle_gap++;
+    end else if (rst_core_n === 1'b1 && rf_req_valid === 1'b1) begin
+      request_stalls++;
+    end
+    if (!presenting && queue.size() > 0 && idle_gap >= queue[0].gap) begin
+      current = queue.pop_front();
+      presenting = 1;
+      presented_cycle = core_cycle + 1;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    rf_req_valid <= presenting;
+    rf_req_op <= current.beat.op;
+    rf_req_desc <= current.beat.desc;
+    rf_req_channel <= current.beat.channel;
+    rf_req_last <= current.beat.last;
+    rf_req_tag <= current.beat.tag;
+    rf_req_lane_mask <= current.beat.lane_mask;
+    rf_req_x <= current.beat.x;
+    rf_req_y <= current.beat.y;
+    rf_req_layer <= current.beat.layer;
+    rf_req_sample <= current.beat.sample;
+    rf_req_data <= current.beat.data;
+  end
+
+  function automatic void beat_accepted(stimulus_t s, bit prompt);
+    beat_summary_t summary;
+    summary = model.accept(s.beat);
+    accepted_beats++;
+    accept_cycle[summary.beat] = core_cycle;
+    l1_requests_of[summary.beat] = summary.l1_requests;
+    l1_acks_of[summary.beat] = 0;
+    if (s.instruction >= 0 && s.instruction_end)
+      instruction_of[summary.beat] = s.instruction;
+
+    // A hit qualifies when nothing older holds the front end and no port pushes back
+    if (!summary.absorbed && (summary.op == OP_LOAD || summary.op == OP_STORE)
+        && summary.l1_requests > 0 && clean && prompt && summary.all_hits) begin
+      if (!holds_front_end(summary))
+        qualify[summary.beat] = 1;
+      else if (summary.split && !summary.bank_pressure && !summary.multi_channel)
+        qualify[summary.beat] = 2;
+    end
+    if (holds_front_end(summary))
+      clean = 0;
+  endfunction
+
+  // Register-file responses in request order
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b1 && rf_rsp_valid === 1'b1 && rf_rsp_ready === 1'b1)
+      check_response();
+  end
+
+  always @(negedge clk_core) begin
+    if (rf_rng != null)
+      rf_rsp_ready <= rf_rng.chance(rf_rsp_ready_percent);
+  end
+
+  function automatic string lane_values(logic [LANES-1:0][31:0] data);
+    string text;
+    text = "";
+    for (int lane = LANES - 1; lane >= 0; lane--)
+      text = {text, $sformatf(" %08h", data[lane])};
+    return text;
+  endfunction
+
+  function automatic void check_response();
+    rf_response_t e;
+    logic [LANES-1:0][31:0] seen;
+    string message;
+    if (model.responses.size() == 0) begin
+      fail($sformatf("rf_rsp op %0d tag 0x%0h with no response expected", rf_rsp_op, rf_rsp_tag));
+      return;
+    end
+    e = model.responses.pop_front();
+    seen = rf_rsp_data;
+    message = "";
+    if (rf_rsp_op !== e.op)
+      message = $sformatf("op %0d, expected %0d", rf_rsp_op, e.op);
+    else if (rf_rsp_tag !== e.tag)
+      message = $sformatf("tag 0x%0h, expected 0x%0h", rf_rsp_tag, e.tag);
+    else if (rf_rsp_channel !== e.channel)
+      message = $sformatf("channel %0d, expected %0d", rf_rsp_channel, e.channel);
+    else if (rf_rsp_last !== e.last)
+      message = $sformatf("last %0d, expected %0d", rf_rsp_last, e.last);
+    else if (rf_rsp_lane_mask !== e.lane_mask)
+      message = $sformatf("lane mask %02h, expected %02h", rf_rsp_lane_mask, e.lane_mask);
+    else if (seen !== e.data)
+      message = $sformatf("data (lane 7 first)%s, expected%s", lane_values(seen),
+                          lane_values(e.data));
+    if (message != "")
+      fail($sformatf("rf_rsp of beat %0d (cycle %0d): %s", e.beat, core_cycle, message));
+    if (e.op == OP_FLUSH) begin
+      message = model.check_flush_done(e.beat);
+      if (message != "")
+        fail(message);
+    end
+    if (e.op == OP_STORE && l1_acks_of.exists(e.beat) && l1_acks_of[e.beat] < l1_requests_of[e.beat])
+      fail($sformatf("store response of beat %0d after %0d of its %0d L1 writes were acknowledged",
+                     e.beat, l1_acks_of[e.beat], l1_requests_of[e.beat]));
+    if (e.last && instruction_of.exists(e.beat))
+      instruction_done[instruction_of[e.beat]] = core_cycle;
+    responses_checked++;
+  endfunction
+
+  // L1 requests in request order, with the hit latency of qualifying beats
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b1 && l1_req_valid === 1'b1) begin
+      if (!l1_waiting) begin
+        l1_waiting = 1;
+        note_first_valid();
+      end
+      if (l1_req_ready === 1'b1) begin
+        check_l1_request();
+        l1_waiting = 0;
+      end
+    end else begin
+      l1_waiting = 0;
+    end
+  end
+
+  function automatic void note_first_valid();
+    l1_request_t e;
+    int latency;
+    if (model.l1_requests.size() == 0)
+      return;
+    e = model.l1_requests[0];
+    if (!first_valid_of.exists(e.beat))
+      first_valid_of[e.beat] = core_cycle;
+    if (!qualify.exists(e.beat))
+      return;
+    latency = int'(core_cycle - accept_cycle[e.beat]);
+    if (qualify[e.beat] == 1) begin
+      qualified++;
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency > 8)
+        fail($sformatf("hit latency %0d cycles for beat %0d, accepted in cycle %0d (limit 8)",
+                       latency, e.beat, accept_cycle[e.beat]));
+    end else begin
+      split_checked++;
+      if (latency - 8 - e.tile > max_split_excess)
+        max_split_excess = latency - 8 - e.tile;
+      if (latency > 8 + e.tile)
+        fail($sformatf("tile %0d of split beat %0d reached the L1 port after %0d cycles (limit %0d)",
+                       e.tile, e.beat, latency, 8 + e.tile));
+    end
+  endfunction
+
+  function automatic void check_l1_request();
+    l1_request_t e;
+    string message;
+    logic [WORD_ADDR_BITS-1:0] address;
+    logic [31:0] data;
+    if (model.l1_requests.size() == 0) begin
+      fail($sformatf("L1 request id %0d with no request expected", l1_req_id));
+      return;
+    end
+    e = model.l1_requests.pop_front();
+    beat_of_id[l1_req_id] = e.beat;
+    message = "";
+    if (l1_req_write !== e.write)
+      message = $sformatf("write %0d, expected %0d", l1_req_write, e.write);
+    else if (l1_req_lane_mask !== e.lane_mask)
+      message = $sformatf("lane mask %02h, expected %02h", l1_req_lane_mask, e.lane_mask);
+    else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (e.lane_mask[slot] && message == "") begin
+          address = l1_req_addr[slot*WORD_ADDR_BITS +: WORD_ADDR_BITS];
+          data = l1_req_data[slot*32 +: 32];
+          if (address !== e.addr[slot])
+            message = $sformatf("slot %0d address 0x%0h, expected 0x%0h", slot, address,
+                                e.addr[slot]);
+          else if (data !== e.data[slot])
+            message = $sformatf("slot %0d data %08h, expected %08h", slot, data, e.data[slot]);
+        end
+      end
+    end
+    if (message != "")
+      fail($sformatf("L1 request of beat %0d tile %0d/%0d line 0x%0h (cycle %0d): %s", e.beat,
+                     e.tile, e.tiles, e.line, core_cycle, message));
+    l1_checked++;
+  endfunction
+
+  // L1 acknowledgements, counted against the beat that used the id
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b1 && l1_rsp_valid === 1'b1 && l1_rsp_ready === 1'b1)
+      if (l1_acks_of.exists(beat_of_id[l1_rsp_id]))
+        l1_acks_of[beat_of_id[l1_rsp_id]]++;
+  end
+
+  // Qualification ends with any push-back and starts again once the unit has drained
+  always @(posedge clk_core) begin
+    if (model != null) begin
+      if (model.responses.size() > 0 || model.l1_requests.size() > 0 || l1.outstanding > 0)
+        idle_cycles = 0;
+      else
+        idle_cycles++;
+      if (idle_cycles >= 4) begin
+        clean = 1;
+        model.note_drained();
+      end
+      if (rf_rsp_ready !== 1'b1 || l1_req_ready !== 1'b1 || l1_late || rst_core_n !== 1'b1) begin
+        clean = 0;
+        idle_cycles = 0;
+        qualify.delete();
+        l1_late = 0;
+      end
+    end
+  end
+
+  // No transfer in reset, and no unknown control output once reset has acted
+  always @(posedge clk_core) begin
+    if (checks_armed) begin
+      if ($isunknown({rf_req_ready, rf_rsp_valid, l1_req_valid, l1_rsp_ready}))
+        fail("a core-side valid or ready output is unknown");
+      if (rst_core_n === 1'b0) begin
+        if (rf_req_ready !== 1'b0)
+          fail("rf_req_ready is high in core reset");
+        if (rf_rsp_valid !== 1'b0)
+          fail("rf_rsp_valid is high in core reset");
+        if (l1_req_valid !== 1'b0)
+          fail("l1_req_valid is high in core reset");
+        if (l1_rsp_ready !== 1'b0)
+          fail("l1_rsp_ready is high in core reset");
+      end
+    end
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  always @(posedge clk_fabric) begin
+    if (checks_armed) begin
+      if ($isunknown({l2_req_valid, l2_rsp_ready}))
+        fail("a fabric-side valid or ready output is unknown");
+      if (rst_fabric_n === 1'b0) begin
+        if (l2_req_valid !== 1'b0)
+          fail("l2_req_valid is high in fabric reset");
+        if (l2_rsp_ready !== 1'b0)
+          fail("l2_rsp_ready is high in fabric reset");
+      end
+    end
+  end
+
+  // Stimulus helpers
+  function automatic logic [11:0] next_tag();
+    tag_counter++;
+    return 12'(tag_counter);
+  endfunction
+
+  task automatic send(request_beat_t beat, int gap = 0, int instruction = -1,
+                      bit instruction_end = 0);
+    stimulus_t s;
+    s.beat = beat;
+    s.gap = gap;
+    s.instruction = instruction;
+    s.instruction_end = instruction_end;
+    queue.push_back(s);
+  endtask
+
+  task automatic send_config_words(int desc, int channel, logic [LANES-1:0] lane_mask,
+                                   logic [LANES-1:0][31:0] data, int gap = 0);
+    request_beat_t b;
+    b = empty_beat(OP_CONFIG, desc, next_tag());
+    b.channel = 2'(channel);
+    b.lane_mask = lane_mask;
+    b.data = data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      b.x[lane] = 16'(rng.range(0, 65535));
+      b.sample[lane] = 3'(rng.range(0, 7));
+    end
+    send(b, gap);
+  endtask
+
+  task automatic configure(int desc, surface_t s, int gap = 0);
+    logic [DESCRIPTOR_WORDS-1:0][31:0] w;
+    logic [LANES-1:0][31:0] data;
+    w = surface_words(s);
+    surfaces[desc] = s;
+    for (int lane = 0; lane < LANES; lane++)
+      data[lane] = w[lane];
+    send_config_words(desc, 0, 8'hFF, data, gap);
+    data = '0;
+    for (int lane = 0; lane < DESCRIPTOR_WORDS - LANES; lane++)
+      data[lane] = w[LANES + lane];
+    send_config_words(desc, 1, 8'h0F, data);
+  endtask
+
+  function automatic void add_surface_image(surface_t s, int style);
+    memory_image::add_region(s.mask_base, surface_lines(s), style, 1 << s.fragments_log2);
+  endfunction
+
+  // Value of one lane and channel of a store
+  function automatic logic [31:0] store_value(int mode, int lane, int channel, int index);
+    case (mode)
+      1: return edge_value(index * 11 + lane * 5 + channel * 3);
+      2: return rng.word();
+      default: return random_value(rng);
+    endcase
+  endfunction
+
+  // A store is one beat per channel sent, with the last flag on the final one
+  task automatic send_store(request_beat_t lanes, int channels_sent, int mode, int gap = 0,
+                            int instruction = -1, bit instruction_end = 0);
+    request_beat_t b;
+    int index;
+    index = rng.range(0, 47);
+    for (int channel = 0; channel < channels_sent; channel++) begin
+      b = lanes;
+      b.op = OP_STORE;
+      b.channel = 2'(channel);
+      b.last = (channel == channels_sent - 1);
+      for (int lane = 0; lane < LANES; lane++)
+        b.data[lane] = store_value(mode, lane, channel, index);
+      send(b, (channel == 0) ? gap : 0, instruction, instruction_end && b.last);
+    end
+  endtask
+
+  function automatic int channels_of(int desc);
+    return format_channels(surfaces[desc].format);
+  endfunction
+
+  function automatic int random_sample(int desc);
+    return rng.range(0, (1 << surfaces[desc].samples_log2) - 1);
+  endfunction
+
+  // Eight lanes on the eight pixels of one tile, in a random lane order
+  function automatic request_beat_t tile_beat(logic [1:0] op, int desc, int tile_x, int tile_y,
+                                              int layer);
+    request_beat_t b;
+    int pixel [LANES];
+    int swap;
+    int held;
+    b = empty_beat(op, desc, next_tag());
+    for (int lane = 0; lane < LANES; lane++)
+      pixel[lane] = lane;
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      swap = rng.range(0, lane);
+      held = pixel[lane];
+      pixel[lane] = pixel[swap];
+      pixel[swap] = held;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      set_tile_lane(b, lane, tile_x, tile_y, layer, pixel[lane], random_sample(desc));
+    return b;
+  endfunction
+
+  // Draws in a fixed order, because simulators order the arguments of one call differently
+  function automatic logic [1:0] pick_op(int store_percent);
+    return rng.chance(store_percent) ? OP_STORE : OP_LOAD;
+  endfunction
+
+  function automatic request_beat_t random_tile_beat(logic [1:0] op, int desc, int last_x,
+                                                     int last_y, int last_layer);
+    int tile_x;
+    int tile_y;
+    int layer;
+    tile_x = rng.range(0, last_x);
+    tile_y = rng.range(0, last_y);
+    layer = rng.range(0, last_layer);
+    return tile_beat(op, desc, tile_x, tile_y, layer);
+  endfunction
+
+  // Eight lanes on one pixel
+  function automatic request_beat_t pixel_beat(logic [1:0] op, int desc, int tile_x, int tile_y,
+                                               int layer, int pixel, bit distinct);
+    request_beat_t b;
+    int samples;
+    int first;
+    samples = 1 << surfaces[desc].samples_log2;
+    first = rng.range(0, 7);
+    b = empty_beat(op, desc, next_tag());
+    for (int lane = 0; lane < LANES; lane++)
+      set_tile_lane(b, lane, tile_x, tile_y, layer, pixel,
+                    distinct ? (first + lane) % samples : rng.range(0, samples - 1));
+    return b;
+  endfunction
+
+  // Lanes spread over a few pixels of one tile, to make samples collide
+  function automatic request_beat_t crowded_beat(logic [1:0] op, int desc, int tile_x, int tile_y,
+                                                 int layer);
+    request_beat_t b;
+    int pixels [2];
+    int pixel;
+    pixels[0] = rng.range(0, 7);
+    pixels[1] = rng.range(0, 7);
+    b = empty_beat(op, desc, next_tag());
+    for (int lane = 0; lane < LANES; lane++) begin
+      pixel = pixels[rng.range(0, 1)];
+      set_tile_lane(b, lane, tile_x, tile_y, layer, pixel,
+                    rng.range(0, 7) % (1 << surfaces[desc].samples_log2));
+    end
+    return b;
+  endfunction
+
+  // Lanes over several tiles around a corner of the surface
+  function automatic request_beat_t spread_beat(logic [1:0] op, int desc, int tiles, int layer_span);
+    request_beat_t b;
+    surface_t s;
+    int tile_x [8];
+    int tile_y [8];
+    int layer [8];
+    int pick;
+    int pixel;
+    s = surfaces[desc];
+    b = empty_beat(op, desc, next_tag());
+    for (int t = 0; t < tiles; t++) begin
+      tile_x[t] = rng.range(0, surface_tiles_x(s) - 1);
+      tile_y[t] = rng.range(0, surface_tiles_y(s) - 1);
+      layer[t] = rng.range(0, layer_span - 1);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      pick = (lane < tiles) ? lane : rng.range(0, tiles - 1);
+      pixel = rng.range(0, 7);
+      set_tile_lane(b, lane, tile_x[pick], tile_y[pick], layer[pick], pixel, random_sample(desc));
+    end
+    return b;
+  endfunction
+
+  // Out-of-range lanes and masked lanes
+  function automatic void roughen(ref request_beat_t b, input int desc, int percent);
+    surface_t s;
+    s = surfaces[desc];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rng.chance(percent)) begin
+        case (rng.range(0, 5))
+          0: b.x[lane] = 16'(s.width + rng.range(0, 9));
+          1: b.y[lane] = 16'(s.height + rng.range(0, 5));
+          2: b.layer[lane] = 11'(s.layers + rng.range(0, 2));
+          3: b.sample[lane] = 3'(rng.range(1 << s.samples_log2, 8));
+          4: b.lane_mask[lane] = 1'b0;
+          default: b.x[lane] = 16'(65535 - rng.range(0, 3));
+        endcase
+      end
+    end
+  endfunction
+
+  // Waiting
+  function automatic bit unit_busy();
+    return queue.size() > 0 || presenting || model.responses.size() > 0
+           || model.l1_requests.size() > 0 || l1.outstanding > 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (unit_busy()) begin
+      core_step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no progress for %0d cycles: %0d beats to send, %0d responses and %0d L1 requests expected, %0d L1 and %0d L2 outstanding",
+                       limit, queue.size() + presenting, model.responses.size(),
+                       model.l1_requests.size(), l1.outstanding, l2.outstanding));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_queue(int depth);
+    int waited;
+    waited = 0;
+    while (queue.size() > depth) begin
+      core_step();
+      waited++;
+      if (waited > 20000) begin
+        fail("no progress: the request port stopped taking beats");
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_fabric_quiet();
+    int quiet;
+    quiet = 0;
+    while (quiet < 16) begin
+      fabric_step();
+      if (l2.outstanding == 0 && l2_req_valid !== 1'b1)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // End of a run: flush, then every line in the L2 must hold the model's content
+  task automatic flush_and_compare();
+    line_t value;
+    wait_idle();
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_idle();
+    wait_fabric_quiet();
+    foreach (model.versions[line]) begin
+      if (model.unknown.exists(line))
+        continue;
+      if (l2_memory.exists(line))
+        value = l2_memory[line];
+      else
+        value = memory_image::initial_line(line);
+      if (value !== model.lines[line])
+        fail($sformatf("after the flush, L2 line 0x%0h differs from the model", line));
+      lines_compared++;
+    end
+    foreach (model.memory[address]) begin
+      if (!l1_memory.exists(address) || l1_memory[address] !== model.memory[address])
+        fail($sformatf("L1 word 0x%0h differs from the model", address));
+      words_compared++;
+    end
+  endtask
+
+  task automatic end_run();
+    $display("SUMMARY test %s: %0d beats accepted, %0d responses and %0d L1 requests checked",
+             test_name, accepted_beats, responses_checked, l1_checked);
+    $display("SUMMARY %0d L2 fills and %0d write-backs, %0d lines and %0d words compared at the end",
+             l2.fills, l2.write_backs, lines_compared, words_compared);
+    $display("SUMMARY %0d core cycles, the request port held a beat back in %0d of them",
+             core_cycle, request_stalls);
+    if (split_checked > 0)
+      $display("SUMMARY %0d split tiles checked against their rule, latency less limit at most %0d",
+               split_checked, max_split_excess);
+    if (qualified > 0) begin
+      $display("SUMMARY %0d qualifying hits", qualified);
+      $display("FIGURE hit_latency_cycles %0d", max_latency);
+    end
+    if (errors == 0 && responses_checked == 0)
+      fail("the run checked no response");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first error: %s", failure_summary);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Reset of both domains at power-on
+  task automatic power_on_reset();
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    repeat (2)
+      @(posedge clk_core);
+    checks_armed = 1;
+    repeat (6)
+      @(posedge clk_core);
+    #(fabric_period * 0.3);
+    rst_fabric_n = 1'b1;
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b1;
+    core_steps(4);
+  endtask
+
+  // Register-file port settings of the L1 and L2 models
+  task automatic set_ports(int rf_ready, int l1_ready, int l1_min, int l1_max, int l1_gap,
+                           int l2_ready, int l2_min, int l2_max, int l2_gap);
+    rf_rsp_ready_percent = rf_ready;
+    l1_ready_percent = l1_ready;
+    l1_delay_min = l1_min;
+    l1_delay_max = l1_max;
+    l1_gap_percent = l1_gap;
+    l2_ready_percent = l2_ready;
+    l2_delay_min = l2_min;
+    l2_delay_max = l2_max;
+    l2_gap_percent = l2_gap;
+  endtask
+
+  // Tile orders that alternate banks
+  int path_x [4];
+  int path_y [4];
+
+  function automatic void footprint_path(int shape, int origin_x, int origin_y, int previous_bank,
+                                         int desc);
+    int cycle_x [4];
+    int cycle_y [4];
+    int start;
+    int step;
+    for (int k = 0; k < 4; k++) begin
+      case (shape)
+        0: begin
+          cycle_x[k] = origin_x + ((k == 1 || k == 2) ? 1 : 0);
+          cycle_y[k] = origin_y + ((k >= 2) ? 1 : 0);
+        end
+        1: begin
+          cycle_x[k] = origin_x + k;
+          cycle_y[k] = origin_y;
+        end
+        default: begin
+          cycle_x[k] = origin_x;
+          cycle_y[k] = origin_y + k;
+        end
+      endcase
+    end
+    if (shape == 0) begin
+      start = rng.range(0, 3);
+      step = rng.chance(50) ? 1 : 3;
+      if (surface_bank(surfaces[desc], cycle_x[start], cycle_y[start], 0) == previous_bank)
+        start = (start + 1) % 4;
+      for (int k = 0; k < 4; k++) begin
+        path_x[k] = cycle_x[(start + k * step) % 4];
+        path_y[k] = cycle_y[(start + k * step) % 4];
+      end
+    end else begin
+      start = (surface_bank(surfaces[desc], cycle_x[0], cycle_y[0], 0) == previous_bank) ? 3 : 0;
+      for (int k = 0; k < 4; k++) begin
+        path_x[k] = cycle_x[(start == 0) ? k : 3 - k];
+        path_y[k] = cycle_y[(start == 0) ? k : 3 - k];
+      end
+    end
+  endfunction
+
+  task automatic warm_lines(int desc);
+    surface_t s;
+    s = surfaces[desc];
+    for (int layer = 0; layer < s.layers; layer++)
+      for (int tile_y = 0; tile_y < surface_tiles_y(s); tile_y++)
+        for (int tile_x = 0; tile_x < surface_tiles_x(s); tile_x++)
+          send(tile_beat(OP_LOAD, desc, tile_x, tile_y, layer));
+  endtask
+
+  function automatic request_beat_t with_sample(request_beat_t b, int sample);
+    request_beat_t result;
+    result = b;
+    for (int lane = 0; lane < LANES; lane++)
+      result.sample[lane] = 3'(sample);
+    return result;
+  endfunction
+
+  function automatic request_beat_t load_of(request_beat_t b);
+    request_beat_t result;
+    result = b;
+    result.op = OP_LOAD;
+    result.tag = next_tag();
+    result.channel = 2'd0;
+    result.last = 1'b1;
+    result.data = '0;
+    return result;
+  endfunction
+
+  // Beat interval at the L1 port over beats first .. first + count - 1
+  function automatic real l1_interval(longint first, int count);
+    if (!first_valid_of.exists(first) || !first_valid_of.exists(first + count - 1)) begin
+      fail($sformatf("beats %0d to %0d never all reached the L1 port", first, first + count - 1));
+      return 0.0;
+    end
+    return real'(first_valid_of[first + count - 1] - first_valid_of[first]) / real'(count - 1);
+  endfunction
+
+  // Single-channel 32-lane instructions on metadata hits, one tile per beat
+  task automatic run_workload();
+    surface_t s;
+    int instructions;
+    int previous_bank;
+    int kind;
+    int shape;
+    int tile_x;
+    int tile_y;
+    int pixel;
+    int first;
+    int last;
+    real interval;
+    request_beat_t b;
+    logic [1:0] op;
+
+    s = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h1000, 35'h4_0000, 32'h3F80_0000);
+    add_surface_image(s, memory_image::SPARSE);
+    configure(0, s);
+    set_ports(100, 100, 1, 4, 0, 100, 1, 4, 0);
+    warm_lines(0);
+    wait_idle();
+    core_steps(8);
+
+    // The stream is queued whole, so the request port sees no gap. The L1 answers every beat
+    // after a fixed delay, because at a beat a cycle its response port has no spare slot, and
+    // random delays would add their own queueing to the interval.
+    set_ports(100, 100, 4, 4, 0, 100, 1, 4, 0);
+    instructions = 120;
+    previous_bank = -1;
+    for (int instruction = 0; instruction < instructions; instruction++) begin
+      kind = rng.range(0, 9);
+      if (kind < 2) begin
+        do begin
+          tile_x = rng.range(0, surface_tiles_x(s) - 1);
+          tile_y = rng.range(0, surface_tiles_y(s) - 1);
+        end while (surface_bank(s, tile_x, tile_y, 0) == previous_bank);
+        pixel = rng.range(0, 7);
+        for (int k = 0; k < 4; k++)
+          send_store(pixel_beat(OP_STORE, 0, tile_x, tile_y, 0, pixel, k == 0), 1, 2, 0,
+                     instruction, k == 3);
+        previous_bank = surface_bank(s, tile_x, tile_y, 0);
+      end else begin
+        shape = kind % 3;
+        tile_x = rng.range(0, surface_tiles_x(s) - ((shape == 1) ? 4 : (shape == 0) ? 2 : 1));
+        tile_y = rng.range(0, surface_tiles_y(s) - ((shape == 2) ? 4 : (shape == 0) ? 2 : 1));
+        footprint_path(shape, tile_x, tile_y, previous_bank, 0);
+        op = (kind < 6) ? OP_LOAD : OP_STORE;
+        for (int k = 0; k < 4; k++) begin
+          b = tile_beat(op, 0, path_x[k], path_y[k], 0);
+          if (op == OP_STORE)
+            send_store(b, 1, 2, 0, instruction, k == 3);
+          else
+            send(b, 0, instruction, k == 3);
+        end
+        previous_bank = surface_bank(s, path_x[3], path_y[3], 0);
+      end
+    end
+    wait_idle();
+
+    // Mean completion interval with the first and last ten instructions left out
+    first = 10;
+    last = instructions - 11;
+    if (!instruction_done.exists(first) || !instruction_done.exists(last)) begin
+      fail("the workload instructions did not all complete");
+    end else begin
+      interval = real'(instruction_done[last] - instruction_done[first]) / real'(last - first);
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE instruction_interval_cycles %0.3f", interval);
+      if (interval * real'(LANES) / 32.0 > 1.0)
+        fail($sformatf("instruction interval %0.3f cycles, above %0d", interval, 32 / LANES));
+    end
+    if (qualified < instructions * 3)
+      fail($sformatf("only %0d of %0d workload beats qualified as hits", qualified,
+                     instructions * 4));
+    flush_and_compare();
+  endtask
+
+  // Rewriting stores: one bank at a beat every two cycles, footprints at a beat a cycle
+  task automatic run_rewrite_rate();
+    surface_t s;
+    int bank_x [$];
+    int bank_y [$];
+    longint first;
+    int previous_bank;
+    int count;
+    int step_x;
+    int step_y;
+    real interval;
+    request_beat_t b;
+    string shape_name [3];
+
+    shape_name[0] = "2x2";
+    shape_name[1] = "1x4";
+    shape_name[2] = "4x1";
+    s = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h2000, 35'h5_0000, 32'h0);
+    add_surface_image(s, memory_image::CLEARED);
+    configure(0, s);
+    set_ports(100, 100, 1, 6, 0, 100, 1, 4, 0);
+    warm_lines(0);
+    wait_idle();
+
+    // One bank, a different line every beat
+    for (int tile_y = 0; tile_y < surface_tiles_y(s); tile_y++)
+      for (int tile_x = 0; tile_x < surface_tiles_x(s); tile_x++)
+        if (surface_bank(s, tile_x, tile_y, 0) == 0) begin
+          bank_x.push_back(tile_x);
+          bank_y.push_back(tile_y);
+        end
+    // Each line is used once, because a line still in the write buffer needs no read. The write
+    // buffer lets the first beats through at full rate, so the interval is taken after it.
+    first = model.next_beat;
+    count = 0;
+    foreach (bank_x[i]) begin
+      send_store(with_sample(tile_beat(OP_STORE, 0, bank_x[i], bank_y[i], 0), 0), 1, 2);
+      count++;
+    end
+    wait_idle();
+    interval = l1_interval(first + 8, count - 8);
+    $display("FIGURE one_bank_rewrite_interval_cycles %0.3f", interval);
+    if (interval > 2.0 + 2.0 / real'(count - 9))
+      fail($sformatf("one-bank rewriting stores ran at %0.3f cycles a beat, expected 2", interval));
+
+    // First writes over rectangular footprints
+    for (int shape = 0; shape < 3; shape++) begin
+      first = model.next_beat;
+      count = 0;
+      previous_bank = -1;
+      step_x = (shape == 1) ? 4 : (shape == 0) ? 2 : 1;
+      step_y = (shape == 2) ? 4 : (shape == 0) ? 2 : 1;
+      for (int origin_y = 0; origin_y < surface_tiles_y(s); origin_y += step_y)
+        for (int origin_x = 0; origin_x < surface_tiles_x(s); origin_x += step_x) begin
+          footprint_path(shape, origin_x, origin_y, previous_bank, 0);
+          for (int k = 0; k < 4; k++) begin
+            send_store(with_sample(tile_beat(OP_STORE, 0, path_x[k], path_y[k], 0), 2 + shape),
+                       1, 2);
+            count++;
+          end
+          previous_bank = surface_bank(s, path_x[3], path_y[3], 0);
+        end
+      wait_idle();
+      interval = l1_interval(first, count);
+      $display("SUMMARY first writes over %s footprints: %0.3f cycles a beat over %0d beats",
+               shape_name[shape], interval, count);
+      if (interval > 1.0 + 2.0 / real'(count - 1))
+        fail($sformatf("first writes over %s footprints ran at %0.3f cycles a beat, expected 1",
+                       shape_name[shape], interval));
+    end
+
+    // More lines than write-buffer entries, mostly in one bank, rewritten and read in turn
+    for (int i = 0; i < 240; i++) begin
+      int pick;
+      int pixel;
+      logic [1:0] op;
+      pick = rng.range(0, 7);
+      op = pick_op(70);
+      pixel = rng.range(0, 7);
+      if (pick < 6)
+        b = pixel_beat(op, 0, bank_x[pick + 8], bank_y[pick + 8], 0, pixel, 0);
+      else
+        b = tile_beat(op, 0, 2 * pick - 11, 0, 0);
+      if (b.op == OP_STORE)
+        send_store(b, 1, 2, rng.chance(30) ? rng.range(1, 2) : 0);
+      else
+        send(b, rng.chance(30) ? 1 : 0);
+    end
+    flush_and_compare();
+  endtask
+
+  // Beats whose lanes span tiles
+  task automatic run_split();
+    surface_t s;
+    surface_t t;
+    request_beat_t b;
+    logic [1:0] op;
+    s = make_surface(FMT_R32, 2, 2, 32, 8, 2, 35'h3000, 35'h6_0000, 32'h4049_0FDB);
+    t = make_surface(FMT_RG16F, 1, 1, 16, 8, 1, 35'h3040, 35'h6_8000, 32'h3C00_BC00);
+    add_surface_image(s, memory_image::SPARSE);
+    add_surface_image(t, memory_image::SHARED);
+    configure(0, s);
+    configure(1, t);
+    set_ports(100, 100, 1, 6, 0, 100, 1, 4, 0);
+    warm_lines(0);
+    warm_lines(1);
+    wait_idle();
+    for (int iteration = 0; iteration < 48; iteration++) begin
+      wait_idle();
+      core_steps(6);
+      op = pick_op(25);
+      b = spread_beat(op, 0, rng.range(2, 8), 2);
+      if (rng.chance(15))
+        roughen(b, 0, 20);
+      if (b.op == OP_STORE)
+        send_store(b, 1, 2);
+      else
+        send(b);
+      if (rng.chance(50))
+        send(random_tile_beat(OP_LOAD, 0, 7, 3, 1));
+      if (rng.chance(30)) begin
+        op = pick_op(50);
+        b = spread_beat(op, 1, rng.range(2, 4), 1);
+        if (b.op == OP_STORE)
+          send_store(b, 2, 0);
+        else
+          send(b);
+      end
+    end
+    wait_idle();
+    if (split_checked < 40)
+      fail($sformatf("only %0d split tiles qualified for their rule", split_checked));
+    flush_and_compare();
+  endtask
+
+  // Every format both ways, edge values included
+  task automatic run_formats();
+    surface_t s;
+    request_beat_t b;
+    int channels;
+    logic [31:0] clear [8];
+    clear[0] = 32'h80FF_4001;
+    clear[1] = 32'h7F81_80C0;
+    clear[2] = 32'hC00F_FE01;
+    clear[3] = 32'h7E00_FC00;
+    clear[4] = 32'h7E0F_8001;
+    clear[5] = 32'h7FC0_0001;
+    clear[6] = 32'h0000_0001;
+    clear[7] = 32'h8000_0000;
+    for (int format = 0; format < 8; format++) begin
+      s = make_surface(format, 2, 1, 16, 4, 1, 35'h4000 + 35'(format * 16),
+                       35'h7_0000 + 35'(format * 64), clear[format]);
+      add_surface_image(s, memory_image::SPARSE);
+      configure(format, s);
+    end
+    set_ports(100, 100, 1, 8, 0, 100, 1, 6, 0);
+    for (int format = 0; format < 8; format++)
+      warm_lines(format);
+
+    // Every edge value through every channel of every format, then read back
+    for (int format = 0; format < 8; format++) begin
+      for (int group = 0; group < 6; group++) begin
+        b = random_tile_beat(OP_STORE, format, 3, 1, 0);
+        channels = channels_of(format);
+        for (int channel = 0; channel < channels; channel++) begin
+          b.channel = 2'(channel);
+          b.last = (channel == channels - 1);
+          for (int lane = 0; lane < LANES; lane++)
+            b.data[lane] = edge_value(group * 8 + (lane + channel) % 8);
+          send(b);
+        end
+        send(load_of(b));
+      end
+    end
+
+    for (int round = 0; round < 12; round++) begin
+      for (int format = 0; format < 8; format++) begin
+        b = random_tile_beat(OP_STORE, format, 3, 1, 0);
+        channels = channels_of(format);
+        if (rng.chance(25))
+          channels = rng.range(1, channels);
+        send_store(b, channels, (round % 3 == 2) ? 0 : 1);
+        send(load_of(b));
+        send(random_tile_beat(OP_LOAD, format, 3, 1, 0));
+      end
+    end
+    flush_and_compare();
+  endtask
+
+  // Fragment allocation under eight samples, and smaller sample counts
+  task automatic run_fragments();
+    surface_t s;
+    request_beat_t b;
+    int desc;
+    int tile_x;
+    int tile_y;
+    int pixel;
+    int styles [8];
+    int samples_log2 [8];
+    int fragments_log2 [8];
+    styles = '{memory_image::SHARED, memory_image::SHARED, memory_image::SPARSE,
+               memory_image::CLEARED, memory_image::CLEARED, memory_image::SPARSE,
+               memory_image::ANY_CODE, memory_image::CLEARED};
+    samples_log2 = '{3, 3, 3, 3, 2, 1, 3, 3};
+    fragments_log2 = '{0, 1, 2, 3, 1, 0, 1, 2};
+    for (int d = 0; d < 8; d++) begin
+      s = make_surface((d == 2) ? FMT_RGBA8_UNORM : FMT_R32, samples_log2[d], fragments_log2[d],
+                       16, 4, 1, 35'h5000 + 35'(d * 16), 35'h8_0000 + 35'(d * 256), rng.word());
+      add_surface_image(s, styles[d]);
+      configure(d, s);
+    end
+    set_ports(100, 100, 1, 8, 0, 100, 1, 6, 0);
+    for (int d = 0; d < 8; d++)
+      warm_lines(d);
+    for (int i = 0; i < 420; i++) begin
+      desc = rng.range(0, 7);
+      tile_x = rng.range(0, 3);
+      tile_y = rng.range(0, 1);
+      case (rng.range(0, 9))
+        0, 1, 2: send_store(crowded_beat(OP_STORE, desc, tile_x, tile_y, 0), channels_of(desc), 0);
+        3: send_store(pixel_beat(OP_STORE, desc, tile_x, tile_y, 0, rng.range(0, 7), 1),
+                      channels_of(desc), 0);
+        4: send_store(pixel_beat(OP_STORE, desc, tile_x, tile_y, 0, rng.range(0, 7), 0),
+                      channels_of(desc), 0);
+        5: send(crowded_beat(OP_LOAD, desc, tile_x, tile_y, 0));
+        6: send(tile_beat(OP_LOAD, desc, tile_x, tile_y, 0));
+        7: send(pixel_beat(OP_LOAD, desc, tile_x, tile_y, 0, rng.range(0, 7), 1));
+        default: begin
+          // Single samples one after another until the slots run out
+          pixel = rng.range(0, 7);
+          for (int sample = 0; sample < (1 << samples_log2[desc]); sample++) begin
+            b = empty_beat(OP_STORE, desc, next_tag());
+            set_tile_lane(b, rng.range(0, 7), tile_x, tile_y, 0, pixel, sample);
+            send_store(b, channels_of(desc), 0);
+          end
+          send(pixel_beat(OP_LOAD, desc, tile_x, tile_y, 0, pixel, 1));
+        end
+      endcase
+    end
+    flush_and_compare();
+  endtask
+
+  // Surfaces whose mask lines share sets, so misses evict dirty lines
+  task automatic random_surfaces(longint unsigned mask_base, longint unsigned data_base);
+    surface_t s;
+    int formats [6];
+    int samples_log2 [6];
+    int fragments_log2 [6];
+    int styles [6];
+    formats = '{FMT_R32, FMT_RGBA8_UNORM, FMT_RG16F, FMT_RGB10A2, FMT_R11G11B10F,
+               FMT_RGBA8_SNORM};
+    samples_log2 = '{2, 3, 1, 3, 2, 0};
+    fragments_log2 = '{2, 2, 1, 3, 1, 0};
+    styles = '{memory_image::SPARSE, memory_image::SHARED, memory_image::CLEARED,
+               memory_image::SPARSE, memory_image::ANY_CODE, memory_image::SPARSE};
+    for (int d = 0; d < 6; d++) begin
+      if (d == 4)
+        s = make_surface(formats[d], samples_log2[d], fragments_log2[d], 16, 8, 2,
+                         mask_base + 35'(d * 128), data_base + 35'(d * 1024), rng.word());
+      else
+        s = make_surface(formats[d], samples_log2[d], fragments_log2[d], 32, 16, 1,
+                         mask_base + 35'(d * 128 + ((d == 2) ? 64 : 0)), data_base + 35'(d * 1024),
+                         rng.word());
+      add_surface_image(s, styles[d]);
+      configure(d, s);
+    end
+  endtask
+
+  int hot_x [DESCRIPTORS];
+  int hot_y [DESCRIPTORS];
+
+  task automatic random_traffic(int beats, int descs, int flush_percent, int config_percent,
+                                int rough_percent, int gap_percent, bit paced = 1);
+    request_beat_t b;
+    surface_t s;
+    int desc;
+    int gap;
+    int choice;
+    int tile_x;
+    int tile_y;
+    int layer;
+    int channels;
+    logic [LANES-1:0][31:0] data;
+    for (int i = 0; i < beats; i++) begin
+      if (paced)
+        wait_queue(24);
+      gap = 0;
+      if (rng.chance(gap_percent))
+        gap = rng.range(1, 6);
+      choice = rng.range(0, 99);
+      desc = rng.range(0, descs - 1);
+      s = surfaces[desc];
+      if (rng.chance(8)) begin
+        hot_x[desc] = rng.range(0, surface_tiles_x(s) - 1);
+        hot_y[desc] = rng.range(0, surface_tiles_y(s) - 1);
+      end
+      tile_x = hot_x[desc] + rng.range(-1, 1);
+      tile_y = hot_y[desc] + rng.range(-1, 1);
+      tile_x = (tile_x < 0) ? 0 : (tile_x >= surface_tiles_x(s)) ? surface_tiles_x(s) - 1 : tile_x;
+      tile_y = (tile_y < 0) ? 0 : (tile_y >= surface_tiles_y(s)) ? surface_tiles_y(s) - 1 : tile_y;
+      if (choice < flush_percent) begin
+        send(empty_beat(OP_FLUSH, rng.range(0, 7), next_tag()), gap);
+      end else if (choice < flush_percent + config_percent) begin
+        data = '0;
+        data[3] = rng.word();
+        surfaces[desc].clear_texel = data[3];
+        send_config_words(desc, 1, 8'h08, data, gap);
+      end else begin
+        layer = rng.range(0, s.layers - 1);
+        case (rng.range(0, 9))
+          0, 1, 2, 3: b = tile_beat(OP_LOAD, desc, tile_x, tile_y, layer);
+          4, 5: b = tile_beat(OP_STORE, desc, tile_x, tile_y, layer);
+          6: b = crowded_beat(OP_STORE, desc, tile_x, tile_y, layer);
+          7: b = pixel_beat(OP_STORE, desc, tile_x, tile_y, 0, rng.range(0, 7), 1'b0);
+          8: b = spread_beat(OP_LOAD, desc, rng.range(2, 3), s.layers);
+          default: b = spread_beat(OP_STORE, desc, rng.range(2, 3), s.layers);
+        endcase
+        roughen(b, desc, rough_percent);
+        if (b.op == OP_STORE) begin
+          channels = channels_of(desc);
+          if (rng.chance(15))
+            channels = rng.range(1, channels);
+          send_store(b, channels, 0, gap);
+        end else begin
+          send(b, gap);
+        end
+      end
+    end
+  endtask
+
+  // Misses, dirty evictions and flushes under mild push-back
+  task automatic run_random();
+    random_surfaces(35'h8000, 35'h10_0000);
+    set_ports(90, 90, 1, 12, 5, 90, 1, 10, 5);
+    random_traffic(520, 6, 3, 3, 8, 10);
+    flush_and_compare();
+  endtask
+
+  // Push-back on every port, with long stalls that fill the queues
+  task automatic run_backpressure();
+    random_surfaces(35'h8400, 35'h12_0000);
+    set_ports(50, 50, 1, 40, 20, 40, 1, 30, 20);
+    random_traffic(140, 6, 2, 2, 5, 20);
+
+    // Register-file responses stopped until the unit stops taking beats
+    rf_rsp_ready_percent = 0;
+    random_traffic(80, 2, 0, 0, 0, 0, 0);
+    core_steps(250);
+    rf_rsp_ready_percent = 50;
+
+    // L1 requests stopped
+    l1_ready_percent = 0;
+    random_traffic(40, 2, 0, 0, 0, 0, 0);
+    core_steps(150);
+    l1_ready_percent = 50;
+
+    // L2 stopped while misses wait
+    l2_ready_percent = 0;
+    random_traffic(30, 6, 0, 0, 0, 0, 0);
+    core_steps(150);
+    l2_ready_percent = 40;
+    random_traffic(60, 6, 2, 2, 5, 20);
+    flush_and_compare();
+  endtask
+
+  // rst_core_n alone in mid-traffic, then a beat in the first cycle after its release. The first
+  // reset comes with a request handshake pending, the second with L2 transactions outstanding.
+  task automatic core_reset_event(bit want_l2, surface_t p, surface_t r);
+    request_beat_t b;
+    bit found;
+    bit request_pending;
+    bit any_pending;
+    longint release_cycle;
+    int accepted_before;
+    int l1_pending;
+    int l2_pending;
+    string pending_name;
+    logic [1:0] op;
+
+    found = 0;
+    for (int tries = 0; tries < 4000 && !found; tries++) begin
+      core_step();
+      request_pending = presenting && rf_req_valid === 1'b1 && rf_req_ready === 1'b1;
+      any_pending = request_pending || (rf_rsp_valid === 1'b1 && rf_rsp_ready === 1'b1)
+                    || (l1_req_valid === 1'b1 && l1_req_ready === 1'b1)
+                    || (l1_rsp_valid === 1'b1 && l1_rsp_ready === 1'b1);
+      if (want_l2)
+        found = any_pending && l2.outstanding > 0 && l1.outstanding > 0;
+      else
+        found = request_pending && l1.outstanding > 0;
+    end
+    if (!found) begin
+      pending_name = want_l2 ? "L2 transactions outstanding" : "a request handshake pending";
+      fail($sformatf("found no cycle for the core reset with %s", pending_name));
+      end_run();
+    end
+    l1_pending = l1.outstanding;
+    l2_pending = l2.outstanding;
+
+    // 0.17 of a cycle after the edge, as a reset that falls inside a cycle
+    #(core_period * 0.07);
+    rst_core_n = 1'b0;
+    core_resets++;
+    core_step();
+    pending_name = request_pending ? "a request handshake" : "a handshake";
+    $display("SUMMARY core reset with %s pending, %0d L1 and %0d L2 transactions outstanding",
+             pending_name, l1_pending, l2_pending);
+
+    // The unit forgets everything, and the model takes the memories as they now stand
+    queue.delete();
+    presenting = 0;
+    model.reset_core();
+    model.load_memory(l1_memory);
+    model.mark_lost_lines(l2_memory);
+    qualify.delete();
+    instruction_of.delete();
+
+    // The first beat reads through the cleared descriptor table, then P and R are set up again
+    b = tile_beat(OP_LOAD, 0, 2, 3, 0);
+    for (int d = 0; d < DESCRIPTORS; d++)
+      surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
+    send(b);
+    configure(0, p);
+    configure(2, r);
+    for (int i = 0; i < 100; i++) begin
+      op = pick_op(50);
+      b = random_tile_beat(op, rng.chance(50) ? 0 : 2, 7, 3, 0);
+      if (b.op == OP_STORE)
+        send_store(b, channels_of(int'(b.desc)), 0);
+      else
+        send(b);
+    end
+
+    // The first beat is offered all through the reset and must wait for its release
+    accepted_before = accepted_beats;
+    core_steps(5);
+    if (accepted_beats != accepted_before)
+      fail("a beat was taken while the core was in reset");
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b1;
+    release_cycle = core_cycle;
+    while (accepted_beats == accepted_before && core_cycle < release_cycle + 100)
+      core_step();
+    $display("SUMMARY first beat after the core reset taken %0d cycles after the release",
+             accept_cycle[model.next_beat - 1] - release_cycle);
+    wait_idle();
+  endtask
+
+  task automatic run_core_reset();
+    surface_t p;
+    surface_t q;
+    surface_t r;
+    request_beat_t b;
+
+    p = make_surface(FMT_R32, 2, 2, 32, 16, 1, 35'h9000, 35'h14_0000, 32'h4000_0000);
+    q = make_surface(FMT_RGBA8_UNORM, 3, 2, 32, 16, 1, 35'h9080, 35'h15_0000, 32'h8040_C0FF);
+    r = make_surface(FMT_RG16F, 1, 1, 32, 8, 1, 35'h9100, 35'h16_0000, 32'h3C00_4000);
+    add_surface_image(p, memory_image::SPARSE);
+    add_surface_image(q, memory_image::SHARED);
+    add_surface_image(r, memory_image::CLEARED);
+    configure(0, p);
+    configure(1, q);
+    set_ports(100, 100, 8, 30, 0, 100, 4, 20, 0);
+
+    // Known content on P, flushed to the L2
+    for (int i = 0; i < 60; i++) begin
+      b = random_tile_beat(pick_op(60), 0, 7, 7, 0);
+      if (b.op == OP_STORE)
+        send_store(b, 1, 2);
+      else
+        send(b);
+    end
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_idle();
+
+    // Traffic on Q, with P only read, and the first reset
+    for (int i = 0; i < 200; i++) begin
+      if (rng.chance(25)) begin
+        send(random_tile_beat(OP_LOAD, 0, 7, 7, 0));
+      end else begin
+        b = random_tile_beat(pick_op(60), 1, 7, 7, 0);
+        if (b.op == OP_STORE)
+          send_store(b, 4, 0);
+        else
+          send(b);
+      end
+    end
+    core_steps(80);
+    core_reset_event(0, p, r);
+
+    // P and R flushed again, then misses on a fresh Q region and the second reset
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_idle();
+    q.mask_base = 35'h9180;
+    q.data_base = 35'h17_0000;
+    add_surface_image(q, memory_image::SHARED);
+    configure(1, q);
+
+    // A slow L2 keeps old answers due well after the release, when the first new fill is wanted
+    l2_delay_min = 80;
+    l2_delay_max = 140;
+    for (int i = 0; i < 200; i++) begin
+      b = random_tile_beat(pick_op(60), 1, 7, 7, 0);
+      if (b.op == OP_STORE)
+        send_store(b, 4, 0);
+      else
+        send(b);
+    end
+    core_steps(40);
+    core_reset_event(1, p, r);
+    l2_delay_min = 4;
+    l2_delay_max = 20;
+    flush_and_compare();
+  endtask
+
+  // Stores to fresh samples all over surfaces that share sets, so most misses evict a dirty line
+  task automatic dirty_traffic(int beats);
+    request_beat_t b;
+    int desc;
+    for (int i = 0; i < beats; i++) begin
+      desc = rng.range(0, 5);
+      b = random_tile_beat(pick_op(75), desc, surface_tiles_x(surfaces[desc]) - 1,
+                           surface_tiles_y(surfaces[desc]) - 1, 0);
+      if (b.op == OP_STORE)
+        send_store(b, channels_of(desc), 0);
+      else
+        send(b);
+    end
+  endtask
+
+  // rst_fabric_n alone in mid-traffic: with a write-back, with a fill, and in a flush
+  task automatic fabric_reset_event(int want);
+    bit found;
+    bit pending;
+    longint release_cycle;
+    int transfers_before;
+    int fills_pending;
+    int writes_pending;
+    string wanted [3];
+    wanted[0] = "a write-back";
+    wanted[1] = "a fill";
+    wanted[2] = "two write-backs";
+
+    // 0.2 ns after an edge that left an L2 handshake pending; the wish is dropped late in the search
+    found = 0;
+    for (int tries = 0; tries < 4000 && !found; tries++) begin
+      fabric_step();
+      pending = (l2_req_valid === 1'b1 && l2_req_ready === 1'b1)
+                || (l2_rsp_valid === 1'b1 && l2_rsp_ready === 1'b1);
+      case (want)
+        0: found = pending && l2.waiting(1) > 0;
+        1: found = pending && l2.waiting(0) > 0;
+        default: found = pending && l2.waiting(1) > 1;
+      endcase
+      if (tries > 3000)
+        found = pending && l2.outstanding > 0;
+    end
+    if (!found) begin
+      fail($sformatf("found no fabric cycle for a reset with %s outstanding", wanted[want]));
+      end_run();
+    end
+    fills_pending = l2.waiting(0);
+    writes_pending = l2.waiting(1);
+    #(fabric_period * 0.1);
+    rst_fabric_n = 1'b0;
+    $display("SUMMARY fabric reset asked with %s outstanding, asserted with %0d fills and %0d write-backs",
+             wanted[want], fills_pending, writes_pending);
+    repeat (8)
+      fabric_step();
+
+    // The L2 is ready in the first cycle after the release
+    @(posedge clk_fabric);
+    #(fabric_period * 0.3);
+    rst_fabric_n = 1'b1;
+    release_cycle = fabric_cycle;
+    transfers_before = l2.transfers;
+    while (l2.transfers == transfers_before && fabric_cycle < release_cycle + 400)
+      fabric_step();
+    if (l2.transfers == transfers_before)
+      fail("no L2 request followed the fabric reset");
+    else
+      $display("SUMMARY first L2 request after the fabric reset taken %0d fabric cycles after the release",
+               fabric_cycle - release_cycle);
+  endtask
+
+
+  task automatic run_fabric_reset();
+    surface_t s;
+    for (int d = 0; d < 6; d++) begin
+      s = make_surface((d % 2 == 0) ? FMT_R32 : FMT_RG16F, 3, 3, 16, 4, 1, 35'hA000 + 35'(d * 128),
+                       35'h18_0000 + 35'(d * 1024), rng.word());
+      add_surface_image(s, memory_image::CLEARED);
+      configure(d, s);
+    end
+    set_ports(100, 100, 1, 8, 0, 100, 15, 40, 0);
+    dirty_traffic(120);
+    fabric_reset_event(0);
+    dirty_traffic(80);
+    fabric_reset_event(1);
+    wait_idle();
+
+    // A flush writes back many lines at once
+    dirty_traffic(60);
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    fabric_reset_event(2);
+    dirty_traffic(40);
+    flush_and_compare();
+  endtask
+
+  // Descriptor changes between beats, and lanes outside the image
+  task automatic run_config();
+    surface_t s;
+    logic [DESCRIPTOR_WORDS-1:0][31:0] w;
+    logic [LANES-1:0][31:0] data;
+    request_beat_t b;
+    int desc;
+
+    s = make_surface(FMT_RGBA8_UNORM, 2, 1, 20, 10, 1, 35'hB000, 35'h1A_0000, 32'h8040_20FF);
+    add_surface_image(s, memory_image::SPARSE);
+    configure(0, s);
+    s = make_surface(FMT_R11G11B10F, 1, 0, 13, 7, 2, 35'hB040, 35'h1B_0000, 32'h7C0F_8001);
+    add_surface_image(s, memory_image::SPARSE);
+    configure(1, s);
+    s = make_surface(FMT_RG16F, 3, 2, 24, 12, 3, 35'hB080, 35'h1C_0000, 32'h3C00_7E00);
+    add_surface_image(s, memory_image::SHARED);
+    configure(2, s);
+    set_ports(95, 95, 1, 10, 0, 95, 1, 8, 0);
+
+    // A load, then at once a new format for its descriptor: the load still returns its own
+    // channels, also when it has no lane to send to the L1
+    for (int i = 0; i < 12; i++) begin
+      desc = i % 3;
+      b = random_tile_beat(OP_LOAD, desc, surface_tiles_x(surfaces[desc]) - 1,
+                           surface_tiles_y(surfaces[desc]) - 1, surfaces[desc].layers - 1);
+      if (i % 4 < 2)
+        b.lane_mask = '0;
+      send(b);
+      surfaces[desc].format = (surfaces[desc].format + 2 + i) % 8;
+      w = surface_words(surfaces[desc]);
+      data = '0;
+      data[0] = w[0];
+      send_config_words(desc, 0, 8'h01, data);
+      send(load_of(b));
+    end
+    wait_idle();
+
+    for (int i = 0; i < 36; i++) begin
+      desc = rng.range(0, 3);
+      case (rng.range(0, 7))
+        0: begin
+          // Clear texel
+          data = '0;
+          data[3] = rng.word();
+          surfaces[desc].clear_texel = data[3];
+          send_config_words(desc, 1, 8'h08, data);
+        end
+        1: begin
+          // Size within the tile pitch, in one word
+          surfaces[desc].width = rng.range(0, int'(surfaces[desc].groups_per_row) * 8);
+          surfaces[desc].height = rng.range(1, 16);
+          data = '0;
+          data[1] = {16'(surfaces[desc].height), 16'(surfaces[desc].width)};
+          send_config_words(desc, 0, 8'h02, data);
+        end
+        2: begin
+          // Format, with the unlisted bits of the word set
+          surfaces[desc].format = rng.range(0, 7);
+          w = surface_words(surfaces[desc]);
+          data = '0;
+          data[0] = w[0] | 32'hFFFF_FCC8;
+          data[2] = w[2] | 32'hFFFF_F800;
+          send_config_words(desc, 0, 8'h05, data);
+        end
+        3: begin
+          // Words past the map
+          for (int lane = 0; lane < LANES; lane++)
+            data[lane] = rng.word();
+          send_config_words(desc, rng.range(2, 3), 8'hFF, data);
+          send_config_words(desc, 1, 8'hF0, data);
+        end
+        4: begin
+          // Another descriptor on the same lines
+          s = surfaces[rng.range(0, 2)];
+          s.clear_texel = rng.word();
+          configure(3, s);
+        end
+        default: ;
+      endcase
+      for (int k = 0; k < 8; k++) begin
+        desc = rng.range(0, 3);
+        if (surfaces[desc].layers == 0)
+          continue;
+        if (rng.chance(10)) begin
+          b = empty_beat(pick_op(50), desc, next_tag());
+        end else begin
+          b = random_tile_beat(pick_op(50), desc, surface_tiles_x(surfaces[desc]),
+                               surface_tiles_y(surfaces[desc]), surfaces[desc].layers);
+          roughen(b, desc, 30);
+        end
+        if (b.op == OP_STORE)
+          send_store(b, channels_of(desc), 0);
+        else
+          send(b);
+      end
+    end
+    flush_and_compare();
+  endtask
+
+  initial begin
+    int seed;
+    int model_errors;
+    seed = 1;
+    if ($value$plusargs("test=%s", test_name))
+      $display("test %s", test_name);
+    if ($value$plusargs("seed=%d", seed))
+      $display("seed %0d", seed);
+    run_seed = longint'(seed);
+    memory_image::seed = memory_image::mix(run_seed ^ 64'h1234_5678);
+    rng = new(run_seed);
+    rf_rng = new(run_seed + 3);
+    model = new();
+    for (int d = 0; d < DESCRIPTORS; d++)
+      surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
+
+    model_errors = mslsu_ref_model_check_pkg::run();
+    if (model_errors != 0)
+      fail($sformatf("the reference model misses %0d worked examples", model_errors));
+
+    power_on_reset();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "backpressure": run_backpressure();
+      "formats": run_formats();
+      "fragments": run_fragments();
+      "rewrite_rate": run_rewrite_rate();
+      "split": run_split();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "config": run_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
