@@ -1,0 +1,74 @@
+# mslsu: tests, model checks, synthesis, layout and sign-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+RTL = $(shell python3 scripts/design_files.py rtl)
+
+include tools/sim.mk
+include tools/flow.mk
+
+# Content keys
+# A stage depends on its key, which is rewritten only when the content of the stage's inputs changes.
+KEY = scripts/content_key.sh
+.PHONY: FORCE
+
+build/keys/platform.key: FORCE
+	@$(KEY) $@ flow/platform.sh
+
+$(PLATFORM_DIR).sha256: build/keys/platform.key
+	flow/platform.sh $(PLATFORM_DIR)
+
+build/keys/synth.key: $(PLATFORM_DIR).sha256 FORCE
+	@$(KEY) $@ tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(PLATFORM_DIR).sha256
+
+build/keys/place.key: $(SYNTH_NETLIST) FORCE
+	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(wildcard flow/*.tcl) constraints/func.sdc constraints/scan_shift.sdc
+
+# Quick checks, run by CI
+.PHONY: test lint
+test: lint unit bench reset-x
+
+lint:
+	verilator --lint-only -Wall --timing tests/lint.vlt $(RTL) $(wildcard models/*.v) --top-module mslsu
+
+# Netlist checks
+.PHONY: check-vt check-memory-map
+check-vt: $(SYNTH_NETLIST)
+	python3 scripts/vt_share.py $(SYNTH_NETLIST)
+
+check-memory-map: $(SYNTH_NETLIST)
+	python3 scripts/check_memory_map.py $(SYNTH_NETLIST)
+
+# Placed design against the floorplan and scan targets
+PLACED = $(FLOW_WORK)/results/asap7/mslsu/base
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: check-floorplan early
+check-floorplan: $(FLOW_WORK)/place.done
+	python3 scripts/check_floorplan.py --def $(PLACED)/3_place.def --floorplan-def $(PLACED)/2_floorplan.def \
+	  --chains $(PLACED)/scan_chains.txt --config flow/config.mk --lef $(PLATFORM_LEFS)
+
+early: $(FLOW_WORK)/place.done
+	signoff run signoff/mslsu.toml --early $(PLACED)/3_place.def --out build/signoff/early
+
+# Layout picture
+doc/layout_placed.png: $(FLOW_WORK)/place.done
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED)/3_place.def LAYOUT_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit flow/layout_image.tcl
+
+# Flow through global placement, as CI runs it
+.PHONY: ci-flow
+ci-flow: check-vt check-memory-map place check-floorplan eqcheck-synth early
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Sign-off front checks on the sources
+.PHONY: signoff-bench
+signoff-bench:
+	signoff run signoff/mslsu.toml --only lock,design,bench --out build/signoff/bench

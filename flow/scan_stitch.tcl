@@ -1,0 +1,308 @@
+# Scan chains stitched by location after global placement, and the scan enable tree
+
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+
+# Chains 0 to 13 are clocked by clk_core and 14 and 15 by clk_fabric, as the constraints say.
+set chain_clocks {clk_core {0 13} clk_fabric {14 15}}
+
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            utl::error FLW 930 "Clock of [plain [[$iterm getInst] getName]] passes $master, which may turn its edge."
+        }
+    }
+    utl::error FLW 931 "No clock port drives [plain [[$iterm getInst] getName]]."
+}
+
+# Scan flops by clock
+# A synchronizer's first stage joins the chain right before its own second stage, so no chain ends on it and
+# its output reaches no other flop in shift.
+array set flops {}
+array set ::first_stage {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [plain [$inst getName]]
+    if {[string match *_sync.meta\\\[* $name]} {
+        regsub {_sync\.meta\[} $name {_sync.q[} second
+        set ::first_stage($second) $inst
+        continue
+    }
+    lappend flops([clock_port [$inst findITerm CLK]]) $inst
+}
+
+# Units of one or two flops with the place of the last one
+proc units {insts} {
+    set units {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set name [plain [$inst getName]]
+        if {[info exists ::first_stage($name)]} {
+            lappend units [list $x $y [list $::first_stage($name) $inst]]
+            unset ::first_stage($name)
+        } else {
+            lappend units [list $x $y [list $inst]]
+        }
+    }
+    return $units
+}
+
+proc count {units} {
+    set total 0
+    foreach unit $units {
+        incr total [llength [lindex $unit 2]]
+    }
+    return $total
+}
+
+# Units cut into groups of equal flop count along one coordinate
+proc cut {units groups axis} {
+    set units [lsort -real -index $axis $units]
+    set total [count $units]
+    set result {}
+    set group {}
+    set done 0
+    set index 1
+    foreach unit $units {
+        lappend group $unit
+        incr done [llength [lindex $unit 2]]
+        if {$index < $groups && $done >= $index * $total / double($groups)} {
+            lappend result $group
+            set group {}
+            incr index
+        }
+    }
+    lappend result $group
+    return $result
+}
+
+# A serpentine through the units in ascending order along one axis, in bands about as thick as the units stand
+# apart, crossing each band in turn one way and the other
+proc serpentine {units along} {
+    set across [expr {1 - $along}]
+    set xs [lmap unit $units {lindex $unit 0}]
+    set ys [lmap unit $units {lindex $unit 1}]
+    set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set start [tcl::mathfunc::min {*}[lmap unit $units {lindex $unit $along}]]
+    set band [expr {max(0.27, sqrt($width * $height / [llength $units]))}]
+    set keyed {}
+    foreach unit $units {
+        set slice [expr {int(([lindex $unit $along] - $start) / $band)}]
+        set position [lindex $unit $across]
+        lappend keyed [list $slice [expr {$slice % 2 ? -$position : $position}] $unit]
+    }
+    lmap item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}
+}
+
+# Middle of the scan pins
+set scan_x 0.0
+set scan_y 0.0
+set scan_pins 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} {
+        set box [$bterm getBBox]
+        set scan_x [expr {$scan_x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set scan_y [expr {$scan_y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        incr scan_pins
+    }
+}
+set scan_pin [list [expr {$scan_x / $scan_pins}] [expr {$scan_y / $scan_pins}]]
+
+# Chains
+# Each clock's flops are cut into strips of equal count across the width of the core, one a chain. A chain
+# starts at the end of its strip nearest the scan pins, runs out along one half of the strip and back along the
+# other, so that both its ends lie near the pins.
+set chains {}
+dict for {clock range} $chain_clocks {
+    lassign $range low high
+    if {![info exists flops($clock)]} {
+        utl::error FLW 932 "No scan flop is clocked by $clock."
+    }
+    set strips [cut [units $flops($clock)] [expr {$high - $low + 1}] 0]
+    set index $low
+    foreach strip $strips {
+        set xs [lmap unit $strip {lindex $unit 0}]
+        set ys [lmap unit $strip {lindex $unit 1}]
+        set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >= \
+            [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+        set values [lmap unit $strip {lindex $unit $along}]
+        set pin [lindex $scan_pin $along]
+        lassign [cut $strip 2 [expr {1 - $along}]] out back
+        set out [serpentine $out $along]
+        set back [serpentine $back $along]
+        if {abs($pin - [tcl::mathfunc::min {*}$values]) <= abs($pin - [tcl::mathfunc::max {*}$values])} {
+            set order [concat $out [lreverse $back]]
+        } else {
+            set order [concat [lreverse $out] $back]
+        }
+        set members {}
+        foreach unit $order {
+            lappend members {*}[lindex $unit 2]
+        }
+        dict set chains $index [list $clock $members]
+        incr index
+    }
+    unset flops($clock)
+}
+foreach clock [array names flops] {
+    utl::error FLW 933 "[llength $flops($clock)] scan flops are clocked by $clock, which has no chain."
+}
+if {[array size ::first_stage] > 0} {
+    utl::error FLW 934 "Synchronizer first stages without a second stage: [array names ::first_stage]"
+}
+
+# Port nets
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Each scan output is driven through its own buffer at the chain's end, which drives the wire to the pin. The
+# netlist ties the outputs low through buffers, which are taken over; a missing one is added.
+regsub {^BUFx2} [lindex $::env(HOLD_BUF_CELL) 0] BUFx4 strong_buffer
+set ::buffer_master [[ord::get_db] findMaster $strong_buffer]
+proc output_buffer {port} {
+    set net [port_net $port]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] findITerm A]
+        }
+    }
+    set bterm [[ord::get_db_block] findBTerm $port]
+    $bterm disconnect
+    set net [odb::dbNet_create [ord::get_db_block] "${port}_scan"]
+    $bterm connect $net
+    set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master "${port}_buffer"]
+    [$buffer findITerm Y] connect $net
+    return [$buffer findITerm A]
+}
+
+# Stitching
+# The scan flops have only an inverted output (SDFH), so each stage inverts the shifted data.
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $listing "# chain clock scan_in scan_out flops, then the flops from scan_in to scan_out; each flop inverts"
+dict for {index chain} $chains {
+    lassign $chain clock members
+    set source [port_net scan_in\[$index\]]
+    foreach inst $members {
+        [$inst findITerm SI] connect $source
+        set output [$inst findITerm QN]
+        set source [$output getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "[plain [$inst getName]]_scan"]
+            $output connect $source
+        }
+    }
+    set input [output_buffer scan_out\[$index\]]
+    $input disconnect
+    $input connect $source
+    lassign [centre [lindex $members end]] x y
+    [$input getInst] setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    [$input getInst] setPlacementStatus PLACED
+
+    puts $listing "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $members]"
+    foreach inst $members {
+        puts $listing "  [plain [$inst getName]]"
+    }
+    dict lappend lengths $clock [llength $members]
+}
+close $listing
+
+dict for {clock counts} $lengths {
+    set shortest [tcl::mathfunc::min {*}$counts]
+    set longest [tcl::mathfunc::max {*}$counts]
+    puts [format "scan_stitch: %s %d chains of %d to %d flops, %.1f%% apart" $clock [llength $counts] \
+        $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+}
+
+# Scan enable tree
+# The enable is a constant in both modes' constraints, so timing repair may leave its net unbuffered. Where more
+# than 24 loads are left on the port's net, they are cut into groups of at most 24 near each other, each driven
+# by a buffer at the group's middle, and so on up to the port.
+set enable_master $::buffer_master
+set ::enable_fanout 24
+
+proc bisect {items} {
+    if {[llength $items] <= $::enable_fanout} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set items [lsort -real -index $axis $items]
+    set half [expr {[llength $items] / 2}]
+    concat [bisect [lrange $items 0 [expr {$half - 1}]]] [bisect [lrange $items $half end]]
+}
+
+set enable_net [port_net scan_en]
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+    }
+}
+set level 0
+set buffers 0
+while {[llength $loads] > $::enable_fanout} {
+    set drivers {}
+    foreach group [bisect $loads] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+        set name "scan_en_buffer_${level}_$buffers"
+        set buffer [odb::dbInst_create $block $enable_master $name]
+        $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "scan_en_${level}_$buffers"]
+        [$buffer findITerm Y] connect $net
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $enable_net
+        lappend drivers [list [$buffer findITerm A] $x $y]
+        incr buffers
+    }
+    set loads $drivers
+    incr level
+}
+puts "scan_stitch: scan enable tree of $buffers buffers in $level levels, [llength $loads] at the port"
+
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
