@@ -1,0 +1,67 @@
+# mslsu synthesis, run from the repository root by tools/flow.mk
+
+set platform $::env(PLATFORM_DIR)
+set out $::env(SYNTH_DIR)
+set libs $platform/lib/NLDM
+file mkdir $out
+
+# Cell libraries, slow corner
+# The first file read sets the units, so the cell libraries (ps, fF) come before the macros (ns, pF).
+foreach vt $::env(SYNTH_VT) {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty [glob $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+
+# The port driver named by the constraints is an RVT buffer, read for the constraints alone.
+read_liberty [glob $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+
+# SRAM macros
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
+    read_liberty $libs/$macro.lib
+}
+
+# Wires
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(SYNTH_VT) {
+    set tag [string map {VT ""} $vt]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# Cells left out
+# Every flip-flop must have a scan twin with the same output (DFFHQN to SDFH, DFFLQN to SDFL), so the Q-output
+# flops and the latches are barred. Scan flops are swapped in after the floorplan. The thin cells are barred by
+# the platform to ease congestion.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* *_ASAP7_75t_R}
+
+# Design rules
+# Registers keep their names and polarity so that the sign-off checks pair them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_thread_count $::env(SYNTH_THREADS)
+
+# Design
+read_rtl -top mslsu {*}$::env(RTL_FILES)
+link_design mslsu
+
+# Clock gates stay, also those whose enable is constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+# Constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+
+# Results
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
+write_netlist $out/mslsu.v
