@@ -86,7 +86,8 @@ module mslsu_replay_buffer #(
 
   assign empty = count == '0;
   assign replay_pending = replay_left != '0;
-  assign replay_data = entries[replay_pointer];
+  // The pointer never reaches 3; the last entry serves that code too, so the read has no undefined arm
+  assign replay_data = (replay_pointer >= 2'(ENTRIES - 1)) ? entries[ENTRIES-1] : entries[replay_pointer];
 
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && !retire && count == 2'(ENTRIES)));
   no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !(retire && count == '0));
