@@ -8,6 +8,7 @@ RTL = $(shell python3 scripts/design_files.py rtl)
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/scan.mk
 
 # Content keys
 # A stage depends on its key, which is rewritten only when the content of the stage's inputs changes.
@@ -24,7 +25,7 @@ build/keys/synth.key: $(PLATFORM_DIR).sha256 FORCE
 	@$(KEY) $@ tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(PLATFORM_DIR).sha256
 
 build/keys/place.key: $(SYNTH_NETLIST) FORCE
-	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(wildcard flow/*.tcl) constraints/func.sdc constraints/scan_shift.sdc
+	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(filter-out flow/scan_netlist.tcl flow/layout_image.tcl,$(wildcard flow/*.tcl)) constraints/func.sdc constraints/scan_shift.sdc
 
 # Quick checks, run by CI
 .PHONY: test lint
