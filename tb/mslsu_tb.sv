@@ -217,6 +217,10 @@ module mslsu_tb;
   int qualify [longint];
   int accepted_beats = 0;
 
+  // Stores accepted and not yet answered
+  int stores_in_flight = 0;
+  int most_stores_in_flight = 0;
+
   // L1 acknowledgements per beat, for the store responses
   int l1_requests_of [longint];
   int l1_acks_of [longint];
@@ -321,6 +325,11 @@ module mslsu_tb;
     l1_acks_of[summary.beat] = 0;
     if (s.instruction >= 0 && s.instruction_end)
       instruction_of[summary.beat] = s.instruction;
+    if (summary.op == OP_STORE && !summary.absorbed) begin
+      stores_in_flight++;
+      if (stores_in_flight > most_stores_in_flight)
+        most_stores_in_flight = stores_in_flight;
+    end
 
     // A hit qualifies when nothing older holds the front end and no port pushes back
     if (!summary.absorbed && (summary.op == OP_LOAD || summary.op == OP_STORE)
@@ -389,6 +398,8 @@ module mslsu_tb;
                      e.beat, l1_acks_of[e.beat], l1_requests_of[e.beat]));
     if (e.last && instruction_of.exists(e.beat))
       instruction_done[instruction_of[e.beat]] = core_cycle;
+    if (e.op == OP_STORE)
+      stores_in_flight--;
     responses_checked++;
   endfunction
 
@@ -1105,6 +1116,96 @@ module mslsu_tb;
     flush_and_compare();
   endtask
 
+  // Tile coordinates anywhere in the range of a full-size surface. An all-ones coordinate gives
+  // x = 65535, y = 65535 or layer 2047, which are outside, so it is avoided.
+  int tile_widths [3] = '{14, 15, 11};
+
+  function automatic bit tile_inside(int tile [3]);
+    for (int field = 0; field < 3; field++)
+      if (tile[field] == (1 << tile_widths[field]) - 1)
+        return 0;
+    return 1;
+  endfunction
+
+  // Lanes from first_lane up, each in the near or the far tile as the pattern says
+  task automatic send_two_tiles(int desc, int near [3], int far [3], int first_lane,
+                                logic [LANES-1:0] pattern, logic [1:0] op);
+    request_beat_t b;
+    int tile [3];
+    b = empty_beat(op, desc, next_tag());
+    for (int lane = first_lane; lane < LANES; lane++) begin
+      tile = pattern[lane] ? far : near;
+      set_tile_lane(b, lane, tile[0], tile[1], tile[2], rng.range(0, 7), rng.range(0, 7));
+    end
+    if (op == OP_STORE)
+      send_store(b, 1, 2);
+    else
+      send(b);
+  endtask
+
+  // Lanes of one beat matched pairwise over every bit of x >> 2, y >> 1 and the layer. With no row
+  // or layer pitch, tiles can share a mask line, so stores are used: they always reach the L1 and
+  // show the split in their lane masks.
+  task automatic full_range_splits(int desc);
+    surface_t s;
+    int base [3];
+    int near [3];
+    int far [3];
+    int first_lane;
+    logic [LANES-1:0] pattern;
+
+    s = make_surface(FMT_R32, 3, 3, 65535, 65535, 2047, 35'h6_1230, 35'h3_4567_8000, rng.word());
+    s.groups_per_row = 0;
+    s.groups_per_layer = 0;
+    s.plane_pitch = 35'h5_0000_0400;
+    configure(desc, s);
+
+    // Every lane leads a tile that the higher lanes share, at a coordinate and at its complement
+    for (int round = 0; round < 4; round++) begin
+      do begin
+        base[0] = rng.range(0, 16383);
+        base[1] = rng.range(0, 32767);
+        base[2] = rng.range(0, 2047);
+        for (int field = 0; field < 3; field++)
+          far[field] = base[field] ^ ((1 << tile_widths[field]) - 1);
+      end while (!tile_inside(base) || !tile_inside(far));
+      for (int lane = 0; lane < LANES - 1; lane++) begin
+        send_two_tiles(desc, base, base, lane, '0, OP_STORE);
+        send_two_tiles(desc, far, far, lane, '0, OP_STORE);
+      end
+    end
+
+    // Two tiles that differ in one bit, the lowest lane in the near one
+    do begin
+      base[0] = rng.range(0, 16383);
+      base[1] = rng.range(0, 32767);
+      base[2] = rng.range(0, 2047);
+    end while (!tile_inside(base));
+    for (int field = 0; field < 3; field++) begin
+      for (int position = 0; position < tile_widths[field]; position++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          near = base;
+          near[field][position] = polarity[0];
+          far = near;
+          far[field][position] = !polarity[0];
+          if (!tile_inside(near) || !tile_inside(far)) begin
+            near[field][(position + 1) % tile_widths[field]] = 1'b0;
+            far[field][(position + 1) % tile_widths[field]] = 1'b0;
+          end
+          for (int k = 0; k < 2; k++) begin
+            first_lane = rng.range(0, LANES - 2);
+            do
+              pattern = LANES'(rng.range(0, 255)) & ~LANES'((2 << first_lane) - 1);
+            while (pattern == '0);
+            send_two_tiles(desc, near, far, first_lane, pattern, (k == 0) ? OP_STORE : pick_op(50));
+          end
+        end
+      end
+      wait_queue(8);
+    end
+    wait_idle();
+  endtask
+
   // Beats whose lanes span tiles
   task automatic run_split();
     surface_t s;
@@ -1146,6 +1247,7 @@ module mslsu_tb;
     wait_idle();
     if (split_checked < 40)
       fail($sformatf("only %0d split tiles qualified for their rule", split_checked));
+    full_range_splits(2);
     flush_and_compare();
   endtask
 
@@ -1352,6 +1454,57 @@ module mslsu_tb;
     flush_and_compare();
   endtask
 
+  // Stores, then stores and loads, on resident lines while the L1 answers late, so the reorder
+  // buffer fills and the store-data queue wraps with every entry in use
+  task automatic slow_l1_stream(int beats);
+    request_beat_t b;
+    int desc;
+    logic [1:0] op;
+    wait_idle();
+    set_ports(100, 60, 60, 110, 0, 100, 1, 6, 0);
+    most_stores_in_flight = 0;
+    for (int i = 0; i < beats; i++) begin
+      desc = (i < beats / 2) ? 0 : rng.range(0, 1);
+      op = (i < beats / 2) ? OP_STORE : pick_op(50);
+      b = random_tile_beat(op, desc, 3, 1, 0);
+      if (b.op == OP_STORE)
+        send_store(b, channels_of(desc), 0);
+      else
+        send(b);
+    end
+    wait_idle();
+    $display("SUMMARY slow L1: at most %0d stores in flight", most_stores_in_flight);
+    if (most_stores_in_flight < SDQ_ENTRIES)
+      fail($sformatf("the slow-L1 stream held only %0d stores at once, not a full store-data queue",
+                     most_stores_in_flight));
+  endtask
+
+  // A flush of many dirty lines with the L2 stopped, so the write-backs fill the link's request FIFO
+  task automatic stalled_flush();
+    request_beat_t b;
+    int desc;
+    int transfers_before;
+    wait_idle();
+    set_ports(100, 100, 1, 6, 0, 100, 1, 6, 0);
+    for (int i = 0; i < 24; i++) begin
+      desc = rng.range(0, 5);
+      b = random_tile_beat(OP_STORE, desc, surface_tiles_x(surfaces[desc]) - 1,
+                           surface_tiles_y(surfaces[desc]) - 1, 0);
+      send_store(b, channels_of(desc), 0);
+    end
+    wait_idle();
+    l2_ready_percent = 0;
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    core_steps(200);
+    transfers_before = l2.transfers;
+    l2_ready_percent = 100;
+    repeat (12)
+      fabric_step();
+    $display("SUMMARY stalled flush: %0d L2 requests taken in the first 12 fabric cycles after the restart",
+             l2.transfers - transfers_before);
+    wait_idle();
+  endtask
+
   // Push-back on every port, with long stalls that fill the queues
   task automatic run_backpressure();
     random_surfaces(35'h8400, 35'h12_0000);
@@ -1376,6 +1529,8 @@ module mslsu_tb;
     core_steps(150);
     l2_ready_percent = 40;
     random_traffic(60, 6, 2, 2, 5, 20);
+    slow_l1_stream(200);
+    stalled_flush();
     flush_and_compare();
   endtask
 
@@ -1430,6 +1585,7 @@ module mslsu_tb;
     model.mark_lost_lines(l2_memory);
     qualify.delete();
     instruction_of.delete();
+    stores_in_flight = 0;
 
     // The first beat reads through the cleared descriptor table, then P and R are set up again
     b = tile_beat(OP_LOAD, 0, 2, 3, 0);
@@ -1460,6 +1616,56 @@ module mslsu_tb;
       core_step();
     $display("SUMMARY first beat after the core reset taken %0d cycles after the release",
              accept_cycle[model.next_beat - 1] - release_cycle);
+    wait_idle();
+  endtask
+
+  // rst_core_n between the channel beats of a store. The first stores after the release send fewer
+  // channels, and those they leave out must read as zero.
+  task automatic core_reset_in_store(surface_t q);
+    request_beat_t b;
+    configure(1, q);
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_idle();
+    wait_fabric_quiet();
+
+    b = random_tile_beat(OP_STORE, 1, 7, 7, 0);
+    b.last = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      b.data[lane] = 32'h3F80_0000;
+    for (int channel = 0; channel < 3; channel++) begin
+      b.channel = 2'(channel);
+      send(b);
+    end
+    while (queue.size() > 0 || presenting)
+      core_step();
+    core_steps(3);
+
+    #(core_period * 0.07);
+    rst_core_n = 1'b0;
+    core_resets++;
+    core_step();
+    $display("SUMMARY core reset after three channel beats of a store");
+    queue.delete();
+    presenting = 0;
+    model.reset_core();
+    model.load_memory(l1_memory);
+    model.mark_lost_lines(l2_memory);
+    qualify.delete();
+    instruction_of.delete();
+    stores_in_flight = 0;
+    for (int d = 0; d < DESCRIPTORS; d++)
+      surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
+    core_steps(4);
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b1;
+
+    configure(1, q);
+    for (int i = 0; i < 8; i++) begin
+      b = random_tile_beat(OP_STORE, 1, 7, 7, 0);
+      send_store(b, rng.range(1, 3), 1);
+      send(load_of(b));
+    end
     wait_idle();
   endtask
 
@@ -1527,6 +1733,10 @@ module mslsu_tb;
     core_reset_event(1, p, r);
     l2_delay_min = 4;
     l2_delay_max = 20;
+    q.mask_base = 35'h9200;
+    q.data_base = 35'h18_0000;
+    add_surface_image(q, memory_image::SHARED);
+    core_reset_in_store(q);
     flush_and_compare();
   endtask
 
@@ -1622,6 +1832,104 @@ module mslsu_tb;
     fabric_reset_event(2);
     dirty_traffic(40);
     flush_and_compare();
+  endtask
+
+  // Wide descriptor fields, drawn at random and then complemented, so every bit of every descriptor
+  // is seen at both values
+  function automatic surface_t random_wide_surface();
+    surface_t s;
+    s.format = rng.range(0, 7);
+    s.samples_log2 = rng.range(0, 3);
+    s.fragments_log2 = rng.range(0, s.samples_log2);
+    s.width = rng.range(0, 65535);
+    s.height = rng.range(0, 65535);
+    s.layers = rng.range(0, 2047);
+    s.groups_per_row = rng.next() & 64'h3FFF;
+    s.groups_per_layer = rng.next() & 64'hFFF_FFFF;
+    s.mask_base = rng.next() & 64'h7_FFFF_FFFC;
+    s.data_base = rng.next() & 64'h7_FFFF_FFFC;
+    s.plane_pitch = rng.next() & 64'h7_FFFF_FFFF;
+    s.clear_texel = rng.word();
+    return s;
+  endfunction
+
+  function automatic surface_t complement_surface(surface_t s);
+    surface_t c;
+    c.format = 7 - s.format;
+    c.samples_log2 = 3 - s.samples_log2;
+    c.fragments_log2 = (3 - s.fragments_log2 > c.samples_log2) ? c.samples_log2 : 3 - s.fragments_log2;
+    c.width = 65535 - s.width;
+    c.height = 65535 - s.height;
+    c.layers = 2047 - s.layers;
+    c.groups_per_row = s.groups_per_row ^ 64'h3FFF;
+    c.groups_per_layer = s.groups_per_layer ^ 64'hFFF_FFFF;
+    c.mask_base = s.mask_base ^ 64'h7_FFFF_FFFC;
+    c.data_base = s.data_base ^ 64'h7_FFFF_FFFC;
+    c.plane_pitch = s.plane_pitch ^ 64'h7_FFFF_FFFF;
+    c.clear_texel = ~s.clear_texel;
+    return c;
+  endfunction
+
+  // A tile coordinate inside the limit, or on its edge one time in four
+  function automatic int wide_tile(int limit, int size, int last);
+    int tile;
+    if (limit == 0)
+      return rng.range(0, last);
+    tile = (limit - 1) / size;
+    if (rng.chance(25))
+      tile = tile + rng.range(-1, 1);
+    else
+      tile = rng.range(0, tile);
+    return (tile < 0) ? 0 : (tile > last) ? last : tile;
+  endfunction
+
+  task automatic wide_traffic(int desc);
+    surface_t s;
+    request_beat_t b;
+    int tile_x;
+    int tile_y;
+    int layer;
+    int channels;
+    s = surfaces[desc];
+    tile_x = wide_tile(s.width, 4, 16383);
+    tile_y = wide_tile(s.height, 2, 32767);
+    layer = wide_tile(s.layers, 1, 2047);
+    case (rng.range(0, 3))
+      0, 1: begin
+        b = tile_beat(OP_STORE, desc, tile_x, tile_y, layer);
+        roughen(b, desc, 10);
+        channels = channels_of(desc);
+        if (rng.chance(25))
+          channels = rng.range(1, channels);
+        send_store(b, channels, 0);
+        send(load_of(b));
+      end
+      2: begin
+        b = tile_beat(OP_LOAD, desc, tile_x, tile_y, layer);
+        roughen(b, desc, 10);
+        send(b);
+      end
+      default: begin
+        b = spread_beat(pick_op(50), desc, rng.range(2, 3), s.layers);
+        if (b.op == OP_STORE)
+          send_store(b, channels_of(desc), 0);
+        else
+          send(b);
+      end
+    endcase
+  endtask
+
+  task automatic wide_descriptors(int beats);
+    surface_t drawn [DESCRIPTORS];
+    for (int d = 0; d < DESCRIPTORS; d++)
+      drawn[d] = random_wide_surface();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int d = 0; d < DESCRIPTORS; d++)
+        configure(d, (pass == 0) ? drawn[d] : complement_surface(drawn[d]));
+      for (int i = 0; i < beats; i++)
+        wide_traffic((i < DESCRIPTORS) ? i : rng.range(0, DESCRIPTORS - 1));
+      wait_idle();
+    end
   endtask
 
   // Descriptor changes between beats, and lanes outside the image
@@ -1720,6 +2028,8 @@ module mslsu_tb;
           send(b);
       end
     end
+    wait_idle();
+    wide_descriptors(48);
     flush_and_compare();
   endtask
 
