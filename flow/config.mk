@@ -61,6 +61,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 
+# No timing repair before placement
+# The floorplan step only removes the synthesis buffers, as timing-driven placement would. Its stock setup repair
+# runs before any cell is placed, by wire-load model and without the list of cells above. On this netlist it
+# swapped 14,079 cells to another flavour, which left 266 of 13,950 SLVT cells, and put in 12,012 INVxp33 that
+# later drove long wires.
+export REMOVE_ABC_BUFFERS = 1
+
 # Scan flops, macros and taps
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl

@@ -162,3 +162,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "macro_place: %d register-file port flops in the west band, %.3f um wide" $members \
     [dict get $::floorplan widths west]]
+
+# Fabric band
+# Every register on clk_fabric is kept in the north band east of the west band, beside the L2 pins and the scan
+# pins of the fabric chains. Left free, global placement spread the response FIFO and the fabric side down to
+# 200 um from those pins, and the fabric clock tree with them.
+set north_bottom [expr {[$core yMax] - round([dict get $::floorplan north_height] * $::dbu)}]
+set band [odb::dbRegion_create $block fabric_band]
+odb::dbBox_create $band [expr {round($left(front) * $::dbu)}] $north_bottom [$core xMax] [$core yMax]
+set flops [odb::dbGroup_create $band fabric_flops]
+set members 0
+foreach register [all_registers -clock clk_fabric] {
+    $flops addInst [sta::sta_to_db_inst $register]
+    incr members
+}
+puts [format "macro_place: %d clk_fabric registers in the north band, %.3f um high" $members \
+    [dict get $::floorplan north_height]]

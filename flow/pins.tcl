@@ -1,7 +1,7 @@
 # Pin sides
 # Register-file interface on the west long edge, L1 on the east and the L2 link on the north, each over its
-# whole edge. Clocks, resets and test pins sit in the middle of the south edge. place_pins puts the west and
-# east pins on M4 and M6 and the north and south ones on M5 and M7.
+# whole edge. Clocks, resets and test pins sit in the middle of the south edge, but for the scan pins of the
+# fabric chains. place_pins puts the west and east pins on M4 and M6 and the north and south ones on M5 and M7.
 
 proc port_names {pattern {direction ""}} {
     if {$direction eq ""} {
@@ -43,8 +43,30 @@ set_io_pin_constraint -region left:* -pin_names [except [port_names rf_*] $gated
 set_io_pin_constraint -region right:* -pin_names [except [port_names l1_*] $gated]
 set_io_pin_constraint -region top:* -pin_names [port_names l2_*]
 
+# Scan pins of each clock in chain order
+proc scan_pins {chains} {
+    set names {}
+    foreach index $chains {
+        lappend names scan_in\[$index\] scan_out\[$index\]
+    }
+    return $names
+}
+set core_scan [scan_pins {0 1 2 3 4 5 6 7 8 9 10 11 12 13}]
+set fabric_scan [scan_pins {14 15}]
+
 # Clocks, resets and test
 set test_span 20.0
 set_io_pin_constraint \
     -region bottom:[expr {$die_middle - $test_span}]-[expr {$die_middle + $test_span}] \
-    -pin_names [port_names {clk_* rst_* test_mode scan_*}]
+    -pin_names [except [port_names {clk_* rst_* test_mode scan_*}] $fabric_scan]
+set_io_pin_constraint -group -order -pin_names $core_scan
+
+# Fabric scan pins
+# In functional mode a scan port keeps 1000 - 765 - 30 = 205 ps of the fabric period inside the block, less than
+# the wire from the south edge to the fabric flops in the north band takes. The two fabric chains therefore have
+# their pins in the middle of the north edge, beside those flops.
+set fabric_span 10.0
+set_io_pin_constraint \
+    -region top:[expr {$die_middle - $fabric_span}]-[expr {$die_middle + $fabric_span}] \
+    -pin_names $fabric_scan
+set_io_pin_constraint -group -order -pin_names $fabric_scan

@@ -125,24 +125,38 @@ proc serpentine {units along} {
     lmap item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}
 }
 
-# Middle of the scan pins
-set scan_x 0.0
-set scan_y 0.0
-set scan_pins 0
-foreach bterm [$block getBTerms] {
-    if {[string match scan_* [$bterm getName]]} {
-        set box [$bterm getBBox]
-        set scan_x [expr {$scan_x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-        set scan_y [expr {$scan_y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-        incr scan_pins
-    }
+# Pin centres
+proc pin_place {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
-set scan_pin [list [expr {$scan_x / $scan_pins}] [expr {$scan_y / $scan_pins}]]
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Position in a list of units of the one whose first or last flop lies nearest a point
+proc nearest {units point end} {
+    set best -1
+    set shortest 0.0
+    set index 0
+    foreach unit $units {
+        set length [distance [centre [lindex $unit 2 $end]] $point]
+        if {$best < 0 || $length < $shortest} {
+            set best $index
+            set shortest $length
+        }
+        incr index
+    }
+    return $best
+}
 
 # Chains
-# Each clock's flops are cut into strips of equal count across the width of the core, one a chain. A chain
-# starts at the end of its strip nearest the scan pins, runs out along one half of the strip and back along the
-# other, so that both its ends lie near the pins.
+# Each clock's flops are cut into strips of equal count across the width of the core, one a chain, and the strips
+# go to the chains in the order of their pins along the edge. A chain starts at the flop nearest its scan_in pin,
+# runs out along one half of the strip and back along the other, and ends at the flop nearest its scan_out pin.
+# The scan ports are timed in functional mode as well, against the register-file budget, so these wires must
+# stay short.
 set chains {}
 dict for {clock range} $chain_clocks {
     lassign $range low high
@@ -150,31 +164,60 @@ dict for {clock range} $chain_clocks {
         utl::error FLW 932 "No scan flop is clocked by $clock."
     }
     set strips [cut [units $flops($clock)] [expr {$high - $low + 1}] 0]
-    set index $low
-    foreach strip $strips {
+    set by_pins {}
+    for {set index $low} {$index <= $high} {incr index} {
+        set x [expr {([lindex [pin_place scan_in\[$index\]] 0] + [lindex [pin_place scan_out\[$index\]] 0]) / 2}]
+        lappend by_pins [list $index $x]
+    }
+    foreach strip $strips item [lsort -real -index 1 $by_pins] {
+        set index [lindex $item 0]
+        set entry [pin_place scan_in\[$index\]]
+        set exit [pin_place scan_out\[$index\]]
+
+        # Ends first, then the rest of the strip between them
+        set position [nearest $strip $entry 0]
+        set first [lindex $strip $position]
+        set strip [lreplace $strip $position $position]
+        set position [nearest $strip $exit end]
+        set last [lindex $strip $position]
+        set strip [lreplace $strip $position $position]
+
         set xs [lmap unit $strip {lindex $unit 0}]
         set ys [lmap unit $strip {lindex $unit 1}]
         set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >= \
             [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+        set across [expr {1 - $along}]
         set values [lmap unit $strip {lindex $unit $along}]
-        set pin [lindex $scan_pin $along]
-        lassign [cut $strip 2 [expr {1 - $along}]] out back
+        lassign [cut $strip 2 $across] out back
+
+        # The half beside the first flop leads away from the pins, the other comes back.
+        set middle [expr {([lindex $out end $across] + [lindex $back 0 $across]) / 2}]
+        if {[lindex $first $across] >= $middle} {
+            lassign [list $back $out] out back
+        }
         set out [serpentine $out $along]
         set back [serpentine $back $along]
+        set pin [lindex $entry $along]
         if {abs($pin - [tcl::mathfunc::min {*}$values]) <= abs($pin - [tcl::mathfunc::max {*}$values])} {
-            set order [concat $out [lreverse $back]]
+            set order [concat [list $first] $out [lreverse $back] [list $last]]
         } else {
-            set order [concat [lreverse $out] $back]
+            set order [concat [list $first] [lreverse $out] $back [list $last]]
         }
         set members {}
         foreach unit $order {
             lappend members {*}[lindex $unit 2]
         }
         dict set chains $index [list $clock $members]
-        incr index
+        puts [format "scan_stitch: chain %d from %.1f um after scan_in\[%d\] to %.1f um before scan_out\[%d\]" $index \
+            [distance $entry [centre [lindex $members 0]]] $index [distance $exit [centre [lindex $members end]]] $index]
     }
     unset flops($clock)
 }
+set ordered {}
+foreach index [lsort -integer [dict keys $chains]] {
+    dict set ordered $index [dict get $chains $index]
+}
+set chains $ordered
 foreach clock [array names flops] {
     utl::error FLW 933 "[llength $flops($clock)] scan flops are clocked by $clock, which has no chain."
 }
@@ -193,8 +236,27 @@ proc port_net {name} {
     return $net
 }
 
+# Tie cells left without a load go, with their net.
+proc remove_unloaded_tie {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] || ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return
+        }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+        incr ::removed_ties
+    }
+    odb::dbNet_destroy $net
+}
+set ::removed_ties 0
+
 # Each scan output is driven through its own buffer at the chain's end, which drives the wire to the pin. The
-# netlist ties the outputs low through buffers, which are taken over; a missing one is added.
+# netlist ties the outputs low, through buffers or, once the floorplan has removed those, directly. A buffer is
+# taken over, and a missing one is added.
 regsub {^BUFx2} [lindex $::env(HOLD_BUF_CELL) 0] BUFx4 strong_buffer
 set ::buffer_master [[ord::get_db] findMaster $strong_buffer]
 proc output_buffer {port} {
@@ -206,6 +268,7 @@ proc output_buffer {port} {
     }
     set bterm [[ord::get_db_block] findBTerm $port]
     $bterm disconnect
+    remove_unloaded_tie $net
     set net [odb::dbNet_create [ord::get_db_block] "${port}_scan"]
     $bterm connect $net
     set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master "${port}_buffer"]
@@ -230,8 +293,12 @@ dict for {index chain} $chains {
         }
     }
     set input [output_buffer scan_out\[$index\]]
+    set tied [$input getNet]
     $input disconnect
     $input connect $source
+    if {$tied ne "NULL"} {
+        remove_unloaded_tie $tied
+    }
     lassign [centre [lindex $members end]] x y
     [$input getInst] setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     [$input getInst] setPlacementStatus PLACED
@@ -243,6 +310,7 @@ dict for {index chain} $chains {
     dict lappend lengths $clock [llength $members]
 }
 close $listing
+puts "scan_stitch: $::removed_ties tie cells of the scan outputs removed"
 
 dict for {clock counts} $lengths {
     set shortest [tcl::mathfunc::min {*}$counts]

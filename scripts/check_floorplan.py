@@ -28,10 +28,13 @@ MACROS = [
 MACRO_COUNT = 14
 
 # Pin sides and layers
+# The scan pins of the fabric chains sit in the middle of the north edge, beside the fabric flops; the first
+# pattern that matches a pin decides its side.
 PIN_SIDES = [
     (r"rf_.*", "west", {"M4", "M6"}),
     (r"l1_.*", "east", {"M4", "M6"}),
     (r"l2_.*", "north", {"M5", "M7"}),
+    (r"scan_(in|out)\[1[45]\]", "north", {"M5", "M7"}),
     (r"(clk_.*|rst_.*|test_mode|scan_.*)", "south", {"M5", "M7"}),
 ]
 
@@ -203,8 +206,14 @@ def main():
         check.expect(bool(beside), f"{name} had a half-density strip for hold buffers at its pin edge")
 
     # Pins
+    def side_of(name):
+        for pattern, side, _ in PIN_SIDES:
+            if re.fullmatch(pattern, name) or re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name)):
+                return pattern
+        return None
+
     for pattern, side, layers in PIN_SIDES:
-        chosen = {name: pin for name, pin in pins.items() if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name))}
+        chosen = {name: pin for name, pin in pins.items() if side_of(name) == pattern}
         wrong = []
         for name, pin in chosen.items():
             if pin["box"] is None:
@@ -216,7 +225,7 @@ def main():
             if not on_side or pin["layer"] not in layers:
                 wrong.append(f"{name} at ({left / units}, {bottom / units}) on {pin['layer']}")
             middle = (left + right) / 2 - (die[0] + die[2]) / 2
-            if side == "south" and abs(middle) > TEST_PIN_SPAN * units:
+            if (side == "south" or pattern.startswith("scan")) and abs(middle) > TEST_PIN_SPAN * units:
                 wrong.append(f"{name} {abs(middle) / units:.1f} um from the middle")
         check.expect(chosen and not wrong, f"{len(chosen)} pins {pattern} on the {side} edge on "
                      f"{'/'.join(sorted(layers))}" + (f": {wrong[:3]}" if wrong else ""))
