@@ -29,8 +29,7 @@ $(SYNTH_NETLIST): build/keys/synth.key
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder with
 # its inputs one level below. Both clocks are listed and the crossing guard is off, since the link is asynchronous.
 # Both resets are held for four cycles, which covers the two-flop release of the reset synchronizers, and
-# registers without a reset may start as the reset leaves them. The reference holds x where the RTL reads past the
-# end of an array (the replay buffer), so such an x may take any value.
+# registers without a reset may start as the reset leaves them.
 comma := ,
 EQ_DIR = $(shell realpath -m $(SYNTH_DIR))/eqcheck
 EQ_LIB_DIR = $(shell realpath -m $(PLATFORM_DIR))/lib/NLDM
@@ -51,7 +50,7 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	  echo "verilog_design2_top: 'mslsu'"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(EQ_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_core', 'clk_fabric']"; \
 	  echo "control_rule: off"; \

@@ -37,7 +37,10 @@ flow_source $platform/setRC.tcl
 # Every flip-flop must have a scan twin with the same output (DFFHQN to SDFH, DFFLQN to SDFL), so the Q-output
 # flops and the latches are barred. Scan flops are swapped in after the floorplan. The thin cells are barred by
 # the platform to ease congestion.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* *_ASAP7_75t_R}
+# The full adder comes in one weak size only. Placed, a chain of them in the tile index carry-save rows drove
+# 11 fF of wire at each carry with slews of 250 ps and missed clk_core by 195 ps, so sums are built of majority
+# and XOR gates, which come in stronger sizes.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* *_ASAP7_75t_R FAx1_ASAP7*}
 
 # Design rules
 # Registers keep their names and polarity so that the sign-off checks pair them with the RTL.
@@ -55,6 +58,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Margin for placement
+# Synthesis fills every path up to the period by its own estimate of the wires, and the first placement then
+# missed clk_core by 65 ps on a path that the estimate had met. Paths are therefore built as if 5% slower, which
+# keeps about 55 ps of each period for placement. The derate stays in this estimate and never reaches the
+# constraints of the layout.
+set_layout_estimate -figures {derate 0.05}
 
 synthesize -stages $out/stages
 
