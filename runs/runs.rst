@@ -10,8 +10,8 @@ without taps and macros.
 run                          date       commit       stage reached      WNS             TNS             hold        overflow  DRC count  cell area  cells
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 placement-1                  2026-12-20 6a7879c      detailed placement -65.2 / -106.2  not recorded    not checked not read  not routed 15,277 um2 99,351
-placement-2, start           2026-12-20 working tree detailed placement -32.0 / -59.8   -845.2 / -126.1 not checked 0.100     not routed 15,345 um2 99,771
-placement-2                  2026-12-20 working tree detailed placement -14.6 / +75.9   -14.6 / 0       not checked 0.098     not routed 15,568 um2 100,500
+placement-2, start           2026-12-20 8ea1974      detailed placement -32.0 / -59.8   -845.2 / -126.1 not checked 0.100     not routed 15,345 um2 99,771
+placement-2                  2026-12-20 ef74093      detailed placement -14.6 / +75.9   -14.6 / 0       not checked 0.098     not routed 15,568 um2 100,500
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
