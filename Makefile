@@ -62,7 +62,7 @@ doc/layout_placed.png: $(FLOW_WORK)/place.done
 
 # Flow through global placement, as CI runs it
 .PHONY: ci-flow
-ci-flow: check-vt check-memory-map place check-floorplan eqcheck-synth early
+ci-flow: check-vt check-memory-map place check-floorplan eqcheck-place early
 
 # Protocol models, outside CI
 .PHONY: model
