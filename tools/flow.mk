@@ -86,3 +86,38 @@ $(FLOW_WORK)/place.done: build/keys/place.key
 	mkdir -p $(FLOW_WORK)
 	$(LAYOUT) place
 	touch $@
+
+# Equivalence of the placed netlist with the RTL
+# The placed netlist has the scan chains stitched: scan_en is held low, and scan_out, which the RTL ties low,
+# is taken off both sides. Taps carry no logic and are dropped from the copy.
+EQ_PLACE_DIR = $(shell realpath -m $(FLOW_WORK))/eqcheck
+EQ_PLACED = $(FLOW_WORK)/results/asap7/mslsu/base
+
+.PHONY: eqcheck-place
+eqcheck-place: $(FLOW_WORK)/place.done
+	rm -rf $(EQ_PLACE_DIR) && mkdir -p $(EQ_PLACE_DIR)/in
+	SCAN_LAYOUT_DEF=$(EQ_PLACED)/3_place.def SCAN_NETLIST=$(EQ_PLACE_DIR)/placed.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	  laypnr -exit flow/scan_netlist.tcl > $(EQ_PLACE_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_PLACE_DIR)/netlist.log; exit 1; }
+	python3 scripts/netlist_without.py $(EQ_PLACE_DIR)/placed.v --ports scan_out --cells 'TAPCELL*' -o $(EQ_PLACE_DIR)/in/mslsu.v
+	gatesyn ref --top mslsu $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(EQ_PLACE_DIR)/in/ref.v \
+		--findings $(EQ_PLACE_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_PLACE_DIR)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/mslsu.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'mslsu'"; \
+	  echo "verilog_design2_top: 'mslsu'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_fabric']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_core_n: 0, rst_fabric_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_PLACE_DIR)/job.yaml
+	cd $(EQ_PLACE_DIR) && eqcheck --config job.yaml
