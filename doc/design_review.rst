@@ -4,9 +4,12 @@ MSLSU design review
 Before design work, the architecture plan was checked against the
 requirements alone by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the area, pin, timing, clock and power
-budgets. Faults were reported only with a failing case. The model checking
-of the mask cache protocol, done before its RTL, is reviewed the same way and
-its faults are listed below R1 to R6. Every fix is part of the MSLSU design
+budgets. Faults were reported only with a failing case. Later faults of the
+plan, found during implementation, are added the same way (R7 and R8). The
+model checking of the mask cache protocol is reviewed the same way, and its
+faults are listed as M1 to M4. They were shown on the plan's write-buffer
+scheme, and their fixes are those of the implemented scheme, which the
+rewritten pipeline model checks. Every fix is part of the MSLSU design
 specification and the MSLSU interface document.
 
 .. list-table::
@@ -97,6 +100,32 @@ specification and the MSLSU interface document.
      - The floorplan script derives the widths; the CI floorplan check holds
        utilization, pin sides, keep-outs and macro orientation; the first
        placement's run record shows the density map.
+   * - R7
+     - The ``clk_fabric`` scan ports are timed in functional mode with 765 ps
+       outside, which leaves 1000 - 765 - 30 = 205 ps inside. With every
+       scan pin on the south edge, the two fabric chains start and end in
+       the fabric band 230 um away, and ``scan_out[14]`` misses by 59.8 ps.
+     - medium
+     - The scan pins of the two fabric chains are placed in the middle of
+       the north edge, beside the fabric band, and every ``clk_fabric``
+       register is kept in that band.
+     - Timing of the placement run (run record "Placement 2"); the CI
+       floorplan check of pin sides.
+   * - R8
+     - The plan's estimate of 52,000 cells does not hold. The implemented
+       netlist has about 81,500 cells, with 21,458 flip-flops against the
+       plan's 15,000, and ``LANES`` = 4 still gives 65,124, so no value of
+       ``LANES`` from 4 to 8 reaches the estimate. First synthesis in LVT
+       gave 65,124, 69,054, 74,700, 79,646 and 83,524 cells for ``LANES``
+       = 4, 5, 6, 7 and 8.
+     - medium
+     - ``LANES`` stays 8. The requirements fix the store-data queue and the
+       reorder buffer at four 64x64 macros each (256-bit entries) and the
+       L1 side at 256 bits, which fewer lanes would leave half used, and the
+       locked throughput goal holds at 8. The outline is sized from the
+       netlist (design specification, section "Floorplan").
+     - The synthesis runs and the floorplan's derivation; the placement run
+       records.
    * - M1
      - The write buffer holds issue only when all four entries are valid.
        Five rewriting stores to five resident tiles of one bank, back to
@@ -106,48 +135,53 @@ specification and the MSLSU interface document.
        pixel, and a registered count of lines still cuts first writes with
        alternating banks to 2/3 of a beat a cycle.
      - high
-     - ``issue_hold`` counts the lines of the entries that stay after the
-       cycle and of the stores in T3, D4 and R5, and holds at four. The
-       entry that drains in a bank that T3 does not use is left out.
-     - Pipeline model (variant 3 fails, the rule passes); rate check of the
-       model folder at 1.0, 0.5 and 1.0 beat a cycle; testbench of eight
-       back-to-back rewriting stores to resident tiles of one bank with a
-       load of every written sample.
+     - W writes a rewritten line straight into its bank when T3 does not
+       read that bank, and uses the buffer only otherwise. ``issue_hold``
+       rises for a store in D4 without an entry when the entries left after
+       the cycle, plus one for an unpinned store in R5 ahead of a captured
+       lookup, reach four; T3 is then empty when that store reaches W.
+     - Pipeline model (variant 6 fails, the rule passes); rate check of the
+       model folder at 1.0 for one line and for 2 x 2, 1 x 4 and 4 x 1 first
+       writes and below 2.0 for one bank; mask cache unit testbench one-bank
+       and footprint phases; testbench sequence 14 (document "Mask cache
+       protocol models", section "Findings").
    * - M2
      - T3 hits in the write buffer and skips the bank read, so the bank looks
        idle and the matched entry drains and is freed in that cycle. D4 finds
        neither the entry nor fresh bank data and uses the macro's stale held
        output.
      - high
-     - The entry that T3 matches never drains in that cycle; each bank
-       drains at most its lowest-numbered valid entry per cycle, and only
-       when neither T3 nor the miss handler uses it.
-     - Pipeline model (variant 4); testbench store to a resident tile in
-       cycle 0, idle cycles 1 and 2, store to another sample of the same
-       pixel in cycle 3, then a load of both samples.
+     - An entry matched by a beat in T3, D4 or R5 is pinned and never
+       drains. Each bank drains its lowest-numbered unpinned valid entry in
+       a cycle when T3 does not read it and W does not write it directly.
+     - Pipeline model (variants 1 and 2); testbench sequences 1 and 15
+       (same section).
    * - M3
      - An entry drains in the cycle in which R5 rewrites the same line. If
        the drain frees it, R5's new mask is lost.
      - high
-     - The entry stays valid with R5's data and drains again later.
-     - Pipeline model (variant 5); testbench store, load, store, load to one
-       resident tile in cycles 0 to 3, idle cycle 4, and a load of every
-       written sample from cycle 10.
+     - The rewrite is made in W. An entry that W merges into in the cycle it
+       drains stays valid with W's data and drains again later.
+     - Pipeline model (variant 7); testbench sequence 7 (same
+       section).
    * - M4
      - A flush that writes back dirty lines while an older store is still in
        R5, or before the write buffer has drained, leaves the L2 without that
        store's mask.
      - high
-     - The flush waits for older beats to pass R5 and drains the write
-       buffer before its walk, as the miss handler does.
-     - Pipeline model (variant 6); testbench store to a resident tile in
-       cycle 0 and flush in cycle 1, checking the L2 model's copy after the
-       flush response and a load after it.
+     - The miss handler and the flush wait until D4, R5, W and the write
+       buffer are empty before they read tags or dirty bits.
+     - Pipeline model (variant 11); testbench sequence 11 (same
+       section), a store to a resident tile of set 0 and a flush in the next
+       cycle, checking the L2 model's copy after the flush response and a
+       load after it. The tile must be in set 0, where the walk starts.
 
-The models also show that the D4 search, the R5 forward, the three-entry
-replay buffer and the L2 link's reset rules are each needed: every one of
-them, broken, gives a counterexample, which the testbench replays. These
-rules were already in the plan and are not faults.
+The models also show that the other rules of the implemented scheme are each
+needed: the D4 order of W, write buffer and bank, the R5 forward, the direct
+write rules, the free banks while the miss handler waits, the three-entry
+replay buffer with retirement before replay, and the L2 link's reset rules.
+Every one of them, broken, gives a counterexample, which is a testbench
+sequence. These rules are not faults of the plan.
 
 Residual risk, not shown as a fault: R5 is estimated at about 1,070 of its
 1,141 ps in LVT. It gets SLVT first and is judged after the first placement.

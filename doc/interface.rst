@@ -73,6 +73,13 @@ unit does so on its outputs and requires it of the register file, the L1
 and the L2 on its inputs. The only exception is reset, see `Resets`_. Per-lane
 fields are packed vectors with lane 0 in the low bits.
 
+The unit's ready outputs are registers. ``rf_req_ready`` can stay low for one
+cycle after a stall even when no beat arrived in it. ``l1_rsp_ready`` is high
+in every cycle outside reset, so the unit takes one L1 response a cycle. On
+the L2 link the unit offers at most one request every two ``clk_fabric``
+cycles and lowers ``l2_rsp_ready`` for at least one cycle after each response
+it takes.
+
 Register-file request (west edge, clk_core)
 -------------------------------------------
 
@@ -268,7 +275,8 @@ L2 link (north edge, clk_fabric)
    * - ``l2_req_id``
      - 2
      - out
-     - transaction id, returned with the response
+     - transaction id, returned with the response; new transactions use
+       0, 1, 2, 3, 0 in turn
    * - ``l2_req_addr``
      - 35
      - out
@@ -276,7 +284,7 @@ L2 link (north edge, clk_fabric)
    * - ``l2_req_data``
      - 256
      - out
-     - write-back: the line; 0 for fills
+     - write-back: the line; undefined for fills
    * - ``l2_rsp_valid``
      - 1
      - in
@@ -316,13 +324,16 @@ lane whose sample has never been written returns the channel of the
 descriptor's clear texel.
 
 **Store.** One beat per channel of the format, channel 0 first, with
-``rf_req_last`` on the last. Each beat converts its channel for every lane
-and lays it over the lane's 32-bit texel. Bits of channels that were never
-sent are 0, and a channel sent twice keeps its later value. Lanes, lane
-mask, coordinates, layer and samples are taken from the last beat. The unit
-writes whole texels only. It returns one response beat (op 1, channel 0,
-last 1, data 0) once the L1 has acknowledged every write of the request, or
-at once when no lane remains after the drops.
+``rf_req_last`` on the last. Each beat converts its channel for every lane,
+whatever the lane's mask bit, in the format of its own descriptor, and lays
+it over the lane's 32-bit texel. Bits of channels that were never sent are 0,
+a channel sent twice keeps its later value, and a beat of a channel that the
+format does not have changes nothing. Lanes, lane mask, coordinates, layer
+and samples are taken from the last beat. Software must not send a beat of
+another operation between the beats of a store, because the unit would merge
+across it. The unit writes whole texels only. It returns one response beat
+(op 1, channel 0, last 1, data 0) once the L1 has acknowledged every write of
+the request, or at once when no lane remains after the drops.
 
 **Config.** One beat. Each active lane writes its ``rf_req_data`` to word
 ``rf_req_channel * 8 + lane`` of descriptor ``rf_req_desc``. The beat waits
@@ -442,16 +453,18 @@ Codes 6 and 7 behave as 5. Each lane converts one channel per beat:
      - exact
    * - FP11, FP10
      - no sign, exponent bias 15 with 5 bits, 6 or 5 mantissa bits; every
-       negative value, -0 and -infinity give 0; NaN gives all exponent
-       bits and the mantissa MSB; FP32 subnormals give 0; round to nearest
-       even; overflow gives infinity
+       negative value that is not a NaN, -0 and -infinity included, gives
+       0; every NaN, negative ones included, gives all exponent bits and the
+       mantissa MSB; FP32 subnormals give 0; round to nearest even;
+       overflow gives infinity
      - exact
    * - R32
      - bit copy
      - bit copy
 
 Note that v / (2^n - 1) in binary repeats the n bits of v, so the unpack
-rounding never meets a tie.
+rounding never meets a tie. An FP16, FP11 or FP10 NaN unpacks with its
+mantissa at the top of the FP32 fraction, so 0x7E00 gives 0x7FC00000.
 
 Addressing
 ----------
@@ -506,7 +519,10 @@ sample count, F the fragment count and c[s] the old code of sample s:
    so every sample sharing that fragment takes the new value. A written
    sample with c[s] of 8 or above takes slot F - 1.
 
-Samples at or above S are never changed. Each store lane writes its texel at
+Samples at or above S are never changed. A code from F to 7, which only a
+corrupt mask line can hold, is an ordinary fragment: a written sample may keep
+it, a load reads it, and it is never a free slot. The same rules apply when
+software sets more fragments than samples. Each store lane writes its texel at
 the new fragment of its sample. Store lanes of one tile-beat that end on the
 same pixel and fragment write one word: only the highest of those lanes is
 sent to the L1, the others are dropped.
@@ -528,6 +544,9 @@ Transactions on the L1 and the L2
 
 Every tile-beat with at least one lane left after the drops makes one L1
 request. ``l1_req_id`` is the tile-beat's reorder-buffer entry (0 to 63).
+Every tile-beat takes an entry in order, config and flush beats and
+tile-beats without an L1 request included, so consecutive L1 requests may
+skip ids.
 Slots without a lane have their mask bit at 0 and their address and data
 at 0. The L1 answers every request exactly once with its id, in any order,
 and keeps the order of requests to one address. Store responses are
@@ -538,7 +557,11 @@ mask lines. There are at most four transactions outstanding and at most one
 fill. Every request gets exactly one response with its id and write flag. The
 L2 may answer requests to different lines in any order. For requests to one
 line it must perform them and return their responses in request order, so a
-fill returns the data of the last write-back of that line before it.
+fill returns the data of the last write-back of that line before it. The unit
+never writes back a line while a fill of that line is outstanding. A response
+whose id and write flag match no waiting transaction is ignored, and the
+transaction it was meant for then waits for ever, so the L2 must never send
+one.
 
 Order and collisions
 --------------------
@@ -637,10 +660,13 @@ dirty lines are lost and software must flush before a core reset if it needs
 them. Every queue is cleared and every request in flight is dropped without a
 response. The descriptor table returns to all zero. The fabric side is not
 reset: it keeps counting the L2 transactions that are still outstanding and
-drops their responses (``l2_rsp_ready`` stays high). A request already
-offered on ``l2_req`` stays until the L2 takes it and is counted as well. The
-first L2 request after the release waits until that count is zero, so no
-response from before the reset can reach the cache.
+drops their responses, with ``l2_rsp_ready`` working as usual. A request
+already offered on ``l2_req`` stays until the L2 takes it and is counted as
+well, and a write-back that reaches the L2 this way still changes its line.
+Requests still in the crossing FIFOs never reach the L2. The first L2 request
+after the release waits until that count is zero, so no response from before
+the reset can reach the cache, and L2 ids start again from 0. A fabric reset
+in that time clears the count and ends the dropping.
 
 **rst_fabric_n alone** empties the fabric side and both crossing FIFOs, and
 the L2 is reset with it. The core side keeps every L2 transaction that has
@@ -648,14 +674,16 @@ no response. It sends nothing while the link is in reset, and after the
 release it resends each of them with its original id, address and data, in
 their original order, before any new one. Hits go on during a fabric reset,
 and a miss or a flush waits until its transactions are answered. The L2 keeps
-its data over the reset. A write-back that is resent may be performed twice,
-which is harmless because every later transaction of that line is resent
-after it.
+its data over the reset. The L2 may see a transaction twice: a resent fill is
+answered as any fill, and a resent write-back may be performed twice, which is
+harmless because every later transaction of that line is resent after it.
 
-**First cycle after a reset.** ``rf_req_ready`` rises at the earliest on the
-second rising edge of ``clk_core`` after ``rst_core_n`` rises. A beat offered
-in the first cycle in which it is high is accepted and processed like any
-other. The same holds for the L2 link after ``rst_fabric_n``.
+**First cycle after a reset.** ``rf_req_ready`` and ``l1_rsp_ready`` rise at
+the earliest on the third rising edge of ``clk_core`` after ``rst_core_n``
+rises: two edges for the synchronizer and one for the ready register.
+``l2_rsp_ready`` rises the same way on ``clk_fabric`` after
+``rst_fabric_n``. A beat offered in the first cycle in which ready is high is
+accepted and processed like any other.
 
 **L1 integration rule.** The L1 must be in the core clock and reset domain,
 and it must drop every outstanding request of this unit when ``rst_core_n``
@@ -695,8 +723,13 @@ rising edge at which ``rf_req`` transfers a beat.
      - tiles of a rectangular 32-lane footprint (2 x 2, 1 x 4 or 4 x 1
        tiles), whose mask lines alternate banks
    * - rewriting stores within one bank
-     - one beat every two cycles
+     - one beat every two cycles at worst
      - every beat rewrites a different mask line of the same bank
+   * - L1 response to register-file response
+     - ``rf_rsp_valid`` at the earliest 5 cycles after the L1 response
+       transfers
+     - the response completes the oldest beat waiting for one, and
+       ``rf_rsp_ready`` is high
 
 The bank of a mask line is ``line[1] ^ line[0]``. A beat behind a miss, a
 config or a flush waits as under backpressure. At one tile-beat a cycle the

@@ -38,7 +38,8 @@ Names
      - ``rf_`` register file and ``l1_`` L1 (both ``clk_core``), ``l2_`` L2
        link (``clk_fabric``), ``scan_`` and ``test_mode``
    * - lanes per beat
-     - ``LANES`` = 8 in ``mslsu_pkg``; the architecture allows 4 to 8
+     - ``LANES`` = 8 in ``mslsu_pkg``; the architecture allows 4 to 8, and
+       the design review (R8) keeps 8
    * - modules
      - prefix ``mslsu_``, one module per file
 
@@ -46,7 +47,8 @@ Pipeline
 --------
 
 A beat goes through eight core-clock stages from the request port to the L1
-request port:
+request port, and a store's rewritten mask line is written back in W, beside
+A6:
 
 .. list-table::
    :header-rows: 1
@@ -60,28 +62,34 @@ request port:
        ``rf_req_ready`` be a register
    * - F1
      - 1
-     - descriptor read, tile coordinates, one-tile check and split, first
-       half of the tile-index products; store channels packed and merged
+     - descriptor read, tile coordinates, one-tile check and split,
+       tile-index partial products and four carry-save levels; store
+       channels packed and merged
    * - F2
      - 2
-     - tile index, mask line address, set and tag, tag macro address; packed
-       texels written to the store-data queue
+     - tile index (four more carry-save levels with the base and one
+       carry-propagate add), mask line address, set and tag, tag macro
+       address; packed texels written to the store-data queue
    * - T3
      - 3
-     - tag read and 4-way compare, write-buffer search, data macro address,
-       miss detection
+     - 4-way tag compare, write-buffer search, bank read unless the line is
+       buffered, miss detection
    * - D4
      - 4
-     - data read, low and high halves joined, second write-buffer search,
-       line register
+     - data read, low and high halves joined, newest copy of the line
+       selected (W, write buffer, bank), line register
    * - R5
      - 5
      - forward from the previous beat, lane and sample select, mask compare,
-       fragment allocation, write-buffer update
+       fragment allocation
    * - A6
      - 6
      - per-lane word address, dropped and cleared lanes removed, reorder
        buffer entry, store-data queue read address
+   * - W
+     - 6
+     - rewritten line merged into its write-buffer entry, written into its
+       bank or into a new entry; dirty bit set
    * - L7
      - 7
      - L1 request assembled from the address and the queue's read data into
@@ -96,18 +104,85 @@ under backpressure.
 
 All lanes of a tile share the tile index, so the per-lane work in A6 is one
 add and one 8:1 multiplexer of precomputed fragment-plane offsets. The R5
-result feeds the next beat's R5 directly, which closes the mask compare, the
-fragment allocation and the forward to the next same-pixel store in one
-cycle. R5 is the block's tightest loop, estimated at about 1,070 of its
-1,141 ps in LVT, so it gets SLVT first and its allocators sit in the middle
-of the data channel.
+result feeds the next beat's R5 through one registered select, which closes
+the mask compare, the fragment allocation and the forward to the next
+same-pixel store in one cycle. R5 is the block's tightest loop, estimated at
+about 1,070 of its 1,141 ps in LVT, so it gets SLVT first and its allocators
+sit in the middle of the data channel.
 
-Nothing stalls after T3. The front end admits a tile-beat only when the
-reorder buffer (64 entries), the L1 request queue (8 entries) and, for the
-first tile of a store, the store-data queue (64 entries) have room. The
-write buffer is protected by ``issue_hold``, which holds the beat in F2. The
-return path (reorder-buffer read, unpack, RF output flops) is pipelined
-freely, since no latency is specified for it.
+Nothing stalls after T3. The front end admits a tile-beat only when it holds
+its credits, and the write buffer is protected by ``issue_hold``, which holds
+the beat in F2. The back end returns each credit exactly once, and a credit
+counts from the end of the cycle in which it returns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit
+     - count
+     - taken by
+     - returned
+   * - reorder buffer
+     - 64
+     - every tile-beat, config, flush and beats without lanes included
+     - one cycle after its entry is read out
+   * - L1 request queue
+     - 8
+     - every tile-beat
+     - one cycle after its request leaves the queue head for the L1 port, or
+       one cycle after A6 for a tile-beat without an L1 request
+   * - store-data queue
+     - 64
+     - each store, with the first tile-beat of its last beat
+     - when the store's last tile-beat is read out of the reorder buffer
+
+Front end
+~~~~~~~~~
+
+Each ``rf_`` input pin feeds only its own Q0 flop, and the port flops load
+only while the ready register is high. Ready is set when the skid entry or the
+port register will be empty in the next cycle. It counts a beat as arriving
+whenever ready was high, so ``rf_req_ready`` drops for one cycle after a stall
+even when nothing arrived.
+
+F1 sends the tiles of a beat in order of their lowest live lane, one a cycle.
+A beat without live lanes, and every config and flush beat, leaves as one
+tile-beat marked first and last. Lanes that are not valid carry undefined
+pixel and sample fields.
+
+The channel beats of a store merge into a register of one texel per lane:
+each beat packs its channel in its own descriptor's format and sets
+``texel = (old & ~mask) | (bits & mask)`` for every lane, whatever the lane's
+mask bit. Beats before the last are absorbed in one cycle and take no credit.
+The register restarts from zero once the first tile-beat of the last beat has
+left F1. Software must not put a beat of another operation between the
+channel beats of a store, because the merge would carry on across it. Each
+store takes one store-data queue index, 0 to 63 in order, with the first
+tile-beat of its last beat, and its texels are written in the first F2 cycle
+of that tile-beat only, never again on a replay.
+
+A config beat leaves F1 only when all three credit counters are full, F2 and
+the replay buffer are empty and no replay is pending. The descriptor words
+are written at the edge at which the config enters F2, so the next beat reads
+the new values.
+
+Back end
+~~~~~~~~
+
+A6 gives every tile-beat a reorder-buffer entry in order, and the entry index
+is the ``l1_req_id``. An entry without an L1 request is complete when it is
+allocated. A tile-beat in A6 in cycle n reaches ``l1_req_valid`` in cycle
+n + 2 when the L1 request queue and its skid are empty. The queue head is the
+L7 request, and its store data is read from the store-data queue in the
+cycle in which it becomes the head.
+
+The return path reads the reorder buffer in order, copies the format and the
+clear texel at read-out, and unpacks one response beat a cycle into the
+output merge register. A beat of k tile-beats and C response beats holds that
+register for k + C - 1 cycles, so single-channel one-tile beats flow one a
+cycle. The return path is pipelined freely, since no latency is specified for
+it. ``l1_rsp_ready`` is a register, and the unit takes one L1 response every
+cycle.
 
 Mask cache
 ----------
@@ -117,71 +192,124 @@ the masks of one tile: eight pixels of eight samples at 4 bits. The set of a
 line address is ``{line[6:1], line[1] ^ line[0]}`` and its tag is
 ``line[34:7]``. Set bit 0 selects the data bank. Because tiles are stored in
 2 x 2 groups, horizontally and vertically adjacent tiles fall in different
-banks. The tags of all four ways are read in T3 from two 128x64 macros.
-Valid and dirty bits (512 each) and the pseudo-LRU state (128 x 3 bits) are
-flops, so a reset or a flush clears them at once.
+banks. The tags of all four ways are read from two 128x64 macros at the end
+of F2 and compared in T3. Valid and dirty bits (512 each) and the pseudo-LRU
+state (128 x 3 bits) are flops, so a reset or a flush clears them at once.
+
+A beat captured from F2 at the end of cycle c is in T3 in cycle c + 1, in D4
+in c + 2, in R5 in c + 3, and on the A6 input and in W in c + 4. Config and
+flush beats and beats without a valid lane skip the lookup and pass with
+their lanes zeroed.
 
 Write buffer
 ~~~~~~~~~~~~
 
-A rewritten line goes into a four-entry write buffer instead of its bank,
-and back-to-back stores to one pixel or one tile never touch the macro. The
-buffer follows these rules:
+A store whose mask line changed writes it back in W, one cycle after R5, in
+the first of these ways that applies:
 
-- T3 searches the buffer by line address and skips the bank read on a hit.
-  D4 searches it again, so it picks up the entry that R5 wrote while the beat
-  was in T3, and takes that newer copy over the bank data. A beat that
-  follows a store to the same line by one cycle takes the store's R5 result
-  through the R5 forward instead.
-- R5 updates the entry of its line if there is one. Otherwise it takes an
-  entry that was free at the start of the cycle.
-- In a cycle, each bank drains at most one entry, the lowest-numbered valid
-  entry of that bank, and only when neither T3 nor the miss handler reads or
-  writes the bank. The entry that T3 matches in that cycle never drains,
-  because T3 skipped the bank read and D4 still needs the entry.
-- An entry that drains in the cycle in which R5 rewrites its line stays
-  valid with R5's data and drains again later.
-- A drained entry sets the dirty bit of its way.
+1. into the write-buffer entry of its line (merge);
+2. straight into its bank, when T3 does not read that bank in the same
+   cycle (direct write);
+3. into the lowest-numbered free entry of the four-entry write buffer.
 
-``issue_hold`` is a register. It is asserted while the miss handler is busy,
-and when the lines of the entries that stay after the cycle, together with
-the lines of the stores in T3, D4 and R5, number four or more. An entry does
-not stay when it is the lowest-numbered valid entry of a bank that T3 does
-not use in that cycle. T3 uses its bank whenever it holds a load or a store,
-even on a buffer hit. Every term is known one cycle ahead from next-state
-values. Counting lines rather than stores lets stores to one line run back
-to back, and leaving out the entry that drains keeps first writes with
-alternating banks at one beat a cycle.
+W sets the way's dirty bit in each case. Loads, and stores that change
+nothing, write nothing. While the two banks alternate, T3 mostly reads the
+other bank, so most lines go straight into their bank. In a 2 x 2 footprint
+(banks 0, 1, 1, 0) half the stores pass through the buffer, and in a stream
+that stays in one bank every new line does.
+
+T3 reads its bank for every load or store unless the line is in the buffer,
+also when the tag then misses. D4 takes the newest copy of the line: the W
+register when W holds the same line, else the matching entry, else the bank
+data read in T3. A beat one cycle behind another on the same line takes that
+beat's result from the W register in R5. That select is decided in D4 and
+registered once per pixel word, so each copy drives 32 multiplexers and no
+wide buffer tree. For example, with stores to tile A in cycles 0 and 1 and a
+load of A in cycle 3, the load's D4 finds the first store in its entry and
+the second in W, and takes W.
+
+Each bank drains one entry in a cycle when T3 does not read it and W does not
+write it directly: the lowest-numbered valid entry of that bank that no beat
+in T3, D4 or R5 has matched. Matched entries are pinned because T3 skipped the
+bank read for the beat that matched, and because the hold below counts a beat
+in R5 with a match as having an entry. An entry that W merges into in the
+cycle it drains stays valid with W's data, since the bank got the older copy.
+
+``issue_hold`` is a register. It is high while the miss handler is busy, and
+for one cycle when the beat in D4 is a store without an entry and the entries
+left after the cycle, plus one when R5 holds an unpinned store while a load or
+store is captured into T3, number four. A store in D4 needs an entry two
+cycles later only if the beat captured in the next cycle reads its bank, and
+the hold keeps T3 empty instead, so the store writes directly. A store in R5
+needs an entry one cycle later when the beat captured now reads its bank,
+which is the extra one. The miss handler uses the banks only once the
+pipeline and the buffer are empty, so drains and direct writes ignore it.
 
 A rewriting store needs a read and a write of its bank. With the grouped tile
 order, the four beats of a rectangular 32-lane footprint (2 x 2, 1 x 4 or
 4 x 1 tiles) alternate banks, so first writes to a cleared surface run at one
-beat a cycle with both banks busy every cycle. A rewriting stream that stays
-in one bank runs at one beat every two cycles, because a single-port bank
-cannot read and write in one cycle. The withdrawn shape had the same limit.
+beat a cycle. A rewriting stream that stays in one bank runs at one beat
+every two cycles at worst, because a single-port bank cannot read and write
+in one cycle. The withdrawn shape had the same limit. Measured on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - store stream
+     - cycles per beat
+     - testbench
+   * - back-to-back stores to one pixel
+     - 1.000
+     - mask cache unit
+   * - first writes over 2 x 2, 1 x 4 and 4 x 1 footprints
+     - 1.000
+     - mask cache unit and top level
+   * - one bank, 16 lines in turn, 256 beats
+     - 1.741
+     - mask cache unit
+   * - one bank, each line once, beats 8 to 31 of 32
+     - 2.043
+     - top level
+
+The cycle model of the write buffer in the document "Mask cache protocol
+models" (section "Issue rates") gives the same figures for the same streams.
+The excess over 2 in the top-level run is the end of a short stream: a long
+stream with each line once stays below 2.
 
 Misses and replay
 ~~~~~~~~~~~~~~~~~
 
-A miss in T3 stops issue. ``replay_req`` pulses in the next cycle and cancels
-the missed beat, the beat that entered T3 behind it and the beat in F2. The
-front end keeps every beat from F2 until it leaves T3 for good in a
-three-entry replay buffer, which is exactly enough for these three. The beat
-killed in T3 in the replay cycle changes no cache state.
+A miss in T3 in cycle c0 stops issue. ``replay_req`` and ``issue_hold`` are
+high in c0 + 1. The beat in T3 in that cycle is dropped without touching the
+LRU bits or the banks, and the beat in F2 is cancelled and does not count as
+issued. The front end keeps every tile-beat, with its finished line address
+and texel base, in a three-entry replay buffer from the cycle it leaves F2
+(or is cancelled there) until ``t3_retire`` frees it. ``t3_retire`` is a
+register that pulses in the cycle after a beat leaves T3 for good: a hit, a
+beat without lookup, or an accepted flush. In a replay cycle it is applied
+first. F2 is empty in the cycle after ``replay_req``, then reloads the replay
+entries oldest first, and may do so while ``issue_hold`` is high. F1 resumes
+after the last one.
 
-The miss handler waits until the older beats have passed R5, drains the write
-buffer, and picks the victim way (an invalid way first, then pseudo-LRU). A
-dirty victim is read from its bank and written back over the L2 link. The
-handler then requests the new line, writes it into both halves of the bank
-and into the tag, and lets issue restart at the missed beat. Nothing evicts
-between the fill and the replayed beat's T3 cycle, so the replayed beat hits
-and every miss completes its own beat first.
+The miss handler waits until D4, R5, W and the write buffer are empty. It
+reads the set's tags, picks the victim (the lowest invalid way, else the
+pseudo-LRU way), reads a dirty victim into the line register and writes it
+back over the L2 link, then requests the new line. Write-back and fill go
+strictly one after the other, so at most one fill is outstanding and a line is
+never written back while a fill of it is outstanding. The fill goes into both
+halves of the bank and into the tag in one cycle, with valid set and dirty
+cleared, and ``issue_hold`` falls in the next cycle. Nothing evicts between
+the fill and the replayed beat's T3 cycle, so the replayed beat hits and
+every miss completes its own beat first.
 
-A flush beat is taken in T3 like a miss: the younger beats are replayed, and
-the flush waits for the older beats to pass R5 and drains the write buffer.
-It then writes back every valid dirty line, waits until the L2 has answered
-every write-back, clears all valid and dirty bits and passes on to A6 for its
-response.
+A flush beat in T3 gives ``replay_req`` and ``t3_retire`` together, and the
+younger beats are replayed. The flush waits as a miss does, then walks sets 0
+to 127 and ways 0 to 3: one cycle for a set without a valid dirty line, and
+about three for each valid dirty line, which is read into the line register
+and written back. It then waits until the link has no write-back pending,
+clears every valid, dirty and LRU bit in one cycle, and passes the flush beat
+to A6 without lanes in the cycle in which ``issue_hold`` falls. A flush of a
+clean cache takes about 130 cycles.
 
 L2 link
 ~~~~~~~
@@ -189,33 +317,40 @@ L2 link
 The link crosses the clocks through two four-deep asynchronous FIFOs with
 Gray-coded pointers and two-flop synchronizers (``mslsu_sync``). The FIFO
 words are read only under the synchronized pointers. The core side keeps
-every L2 transaction until its response arrives: a fill by its address, a
-write-back with its data. It has at most four transactions with 2-bit ids and
-one fill at a time, and write-backs are posted. The L2 keeps same-line order, so
-a fill that follows a write-back of its own line returns that data.
+every L2 transaction until its response arrives, in four retention entries: a
+fill by its address, a write-back with its data. The id is the entry number,
+used in order 0, 1, 2, 3, 0, and the cache's request is taken when the next
+entry in that order is free. ``writes_pending`` covers every waiting
+write-back, sent or not, and a fill is returned as a one-cycle pulse with the
+data held. A response is matched to its entry by id and write flag. The
+fabric side sends requests in the order the core side took them, at most one
+every two fabric cycles. The port behaviour, the reset rules and the rule on
+fills and write-backs of one line are in the MSLSU interface document.
 
 The FIFOs are reset by either reset, released through each domain's own
-synchronizer. Everything else is reset by its own domain only:
+synchronizer. Everything else is reset by its own domain only.
 
-- ``rst_core_n`` alone empties the unit. The fabric side sees the link reset
-  while its own domain runs, and from then on drops every L2 response and
-  holds the request FIFO until its count of outstanding transactions is
-  zero. Holding and dropping must end together, or the first new fill loses
-  its response.
-- ``rst_fabric_n`` alone empties the fabric side and the FIFOs, and the L2
-  is reset with it. The core side stops, and after the release it resends
-  every unanswered transaction from the oldest, with its id, then continues
-  with new ones.
+- ``rst_core_n`` alone clears the core side and both FIFOs, and ids restart
+  at 0. The fabric side sees the link reset while its own domain runs. It
+  keeps its port register until the L2 takes it and keeps counting the
+  transactions that the L2 holds, drops every response until the count is
+  zero, and holds the request FIFO for as long. Holding and dropping must end
+  together, or the first new fill loses its response.
+- ``rst_fabric_n`` alone clears the fabric side, both FIFOs and the fabric
+  side's count. The core side keeps every entry and sends nothing while the
+  link reset is low. It may still take requests into free entries. After the
+  release it resends every waiting entry, oldest first with its original id,
+  then continues with new ones.
 
 Memories
 --------
 
 The unit uses 14 macros and never the withdrawn ``fakeram7_256x256``. Every
 macro sits behind a wrapper (``mslsu_sram_1rw``, ``mslsu_sram_1r1w``) that
-holds the read data until the next read. The 1R1W wrapper never reads and
-writes one entry in the same cycle. The kit has no model for
-``fakeram7_128x64`` and a ``fakeregfile`` model with the wrong ports, so the
-project has its own models of both.
+holds the read data until the next read. The read data is undefined until the
+first read. The 1R1W wrapper never reads and writes one entry in the same
+cycle. The kit has no model for ``fakeram7_128x64`` and a ``fakeregfile``
+model with the wrong ports, so the project has its own models of both.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +503,13 @@ its macro footprints with halos, and the widths add up to the core width:
 The first netlist's regions come out at a common cell density of 46.0%, with
 each macro input counted as five hold buffers (the fakeram inputs need them at
 every corner) and each interface port as one buffer. The north band is
-25.9 um high and holds the L2 FIFOs, the fabric-side logic and the fill and
-write-back buffers, on M5 and M7 pins. Clock, reset and scan pins are on the
-south edge near the middle, and the reset-gated ready and valid outputs of the
+25.9 um high and holds every ``clk_fabric`` register (the L2 FIFOs, the
+fabric-side logic and the fill and write-back buffers), on M5 and M7 pins.
+Clock, reset and test pins and the scan pins of the 14 ``clk_core`` chains are
+on the south edge near the middle. The scan pins of the two ``clk_fabric``
+chains are in the middle of the north edge, beside the fabric band, because
+their port budget (see `Timing budgets`_) does not cover the wire from the
+south edge (design review R7). The reset-gated ready and valid outputs of the
 west and east edges sit at the south end of their edges, closest to the
 reset. Signals cross macros on M5 to M7, which the macros leave free.
 
@@ -398,14 +537,14 @@ Pins per edge:
      - 250.6
      - 0.30
    * - north
-     - L2 request 296, L2 response 261
-     - 557
+     - L2 request 296, L2 response 261, fabric scan 4
+     - 561
      - M5, M7
      - 167.0
      - 0.30
    * - south
-     - clocks, resets, test 38
-     - 38
+     - clocks, resets, test and core scan 34
+     - 34
      - M5, M7
      - 167.0
      - placed near the middle
@@ -439,6 +578,9 @@ checked at the fast corner, with 5% on-chip variation. Setup uncertainty is
    * - L2 inputs and outputs (``clk_fabric``)
      - 400 ps
      - 1000 - 400 - 30 = 570 ps
+   * - ``clk_fabric`` scan ports in functional mode
+     - 765 ps
+     - 1000 - 765 - 30 = 205 ps
    * - clock crossings
      -
      - 1.0 ns, data path only
@@ -490,19 +632,21 @@ are ``bench_max_hit_latency_cycles`` at most 8 and
 Protocol model checking
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The L2 link protocol and the mask pipeline from T3 to R5 were model-checked
-in Murphi before their RTL, at the smallest sizes at which requests collide
-(document "Mask cache protocol models"). The link model, with both resets at
-any time, has 701,982 states and shows that no old response reaches the
+The L2 link protocol and the mask cache pipeline are model-checked in Murphi
+at the smallest sizes at which requests collide (document "Mask cache
+protocol models", with the sizes, state counts and run times). The link
+model, with both resets at any time, shows that no old response reaches the
 cache, that a fill returns the last written-back data of its line and that
-every transaction is answered. The pipeline model, with two sets of two ways,
-a two-entry write buffer and the three-entry replay buffer, has 1,935,942
-states and shows that no rewrite is lost, that every load sees the latest
-store, that the L2 holds the latest lines after a flush, that beats stay in
-order and that nothing deadlocks.
+every transaction is answered. The pipeline model follows the RTL cycle by
+cycle from F2 to W, with the write buffer's direct writes, drains and pins,
+the D4 sources, the R5 forward, ``issue_hold``, the miss handler, the flush
+walk and the replay of three beats. It shows that no rewrite is lost, that
+every beat works on the latest line, that the L2 holds the latest lines after
+a flush, that beats stay in order and that nothing deadlocks.
 
-The models fixed the write-buffer rules above: the plan's hold on a full
-buffer loses a rewrite, the drain of the entry that T3 matched leaves D4
-without data, and freeing an entry that R5 rewrites while it drains drops the
-rewrite. Each broken rule is kept as a variant that the model must reject,
-and each counterexample is a testbench case.
+The miss handler, the flush walk and the write-buffer drain were written
+before the pipeline model had results, and the first pipeline model checked
+the plan's scheme, in which R5 always writes the buffer. The pipeline model
+was then rewritten to the implemented scheme and checks it after the fact.
+Each of its rules, broken, gives a counterexample, which is a testbench
+sequence in that document.

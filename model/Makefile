@@ -15,15 +15,21 @@ l2_link_MUTANTS := \
 	2:response_from_before_a_core_reset \
 	3:deadlock
 mask_pipeline_MUTANTS := \
-	1:stale_mask_line|latest_mask_line_is_held \
-	2:stale_mask_line|latest_mask_line_is_held \
-	3:write_buffer_full \
-	4:D4_has_neither_bank_data \
+	1:R5_took_bank_data_that_T3_did_not_read|stale_mask_line|latest_mask_line_is_held \
+	2:write_buffer_full|stale_mask_line|latest_mask_line_is_held \
+	3:stale_mask_line|latest_mask_line_is_held \
+	4:stale_mask_line|latest_mask_line_is_held \
 	5:stale_mask_line|latest_mask_line_is_held \
-	6:L2_does_not_hold_the_latest_line|latest_mask_line_is_held \
-	8:replay_buffer_full
+	6:write_buffer_full \
+	7:stale_mask_line|latest_mask_line_is_held \
+	8:two_accesses_to_one_bank \
+	9:stale_mask_line|latest_mask_line_is_held \
+	10:deadlock|write_buffer_full \
+	11:L2_does_not_hold_the_latest_line|latest_mask_line_is_held|two_accesses_to_one_bank \
+	12:replay_buffer_full \
+	13:left_for_A6_twice
 
-.PHONY: model models mutants rates clean
+.PHONY: model models mutants mutant-checks rates clean
 .SECONDARY:
 
 model: models mutants rates
@@ -48,8 +54,13 @@ $(BUILD)/%.log: $(BUILD)/%
 	@grep -a -E "states, .* rules fired" $@ | sed 's/^\s*/  /'
 	@sed 's/^/  run time /' $(BUILD)/$*.time
 
-# Each broken rule must make its model fail with the expected error
-mutants: $(foreach model,$(MODELS),$(foreach mutant,$($(model)_MUTANTS),$(BUILD)/mutants/$(model).$(firstword $(subst :, ,$(mutant))).checked))
+# Each broken rule must make its model fail with the expected error. Most
+# variants fail within a second, so compiling them dominates and runs in
+# parallel.
+mutants:
+	@$(MAKE) --no-print-directory -j 8 mutant-checks
+
+mutant-checks: $(foreach model,$(MODELS),$(foreach mutant,$($(model)_MUTANTS),$(BUILD)/mutants/$(model).$(firstword $(subst :, ,$(mutant))).checked))
 
 $(BUILD)/mutants/%.checked: $(MODELS:%=%.m)
 	@mkdir -p $(BUILD)/mutants

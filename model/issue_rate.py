@@ -1,91 +1,110 @@
 #!/usr/bin/env python3
-"""Steady-state issue rate of store streams through T3 to R5 and the write buffer."""
+"""Issue rate of store streams on resident mask lines, T3 to W with the write buffer."""
 
 import sys
 
-BUFFER = 4
-CYCLES = 400
+ENTRIES = 4
 
 
-def certain_drains(buffer, t3):
-    # Lowest-numbered entry of each bank that T3 does not use
-    t3_bank = t3[1] if t3 else None
-    drains = []
-    for bank in (0, 1):
-        if bank == t3_bank:
-            continue
-        for entry in buffer:
-            if entry[1] == bank:
-                drains.append(entry)
-                break
-    return drains
+def bank_of(line):
+    return (line ^ (line >> 1)) & 1
 
 
-def issue_rate(stream):
-    buffer = []
-    t3 = d4 = r5 = None
+def cycles_per_beat(stream, beats):
+    slots = [None] * ENTRIES
+    t3 = d4 = r5 = w = None
+    r5_pin = set()
+    issue_hold = False
     issued = 0
-    index = 0
-    f2 = stream(index)
-    for cycle in range(CYCLES):
-        buffered = {line for line, bank in buffer}
-        in_flight = {beat[0] for beat in (t3, d4, r5) if beat}
-        staying = buffered - {line for line, bank in certain_drains(buffer, t3)}
-        hold = len(staying | in_flight) >= BUFFER
+    f2 = stream(0)
+    captures = []
+    now = 0
+    while len(captures) < beats:
+        # T3 reads its bank unless the line is buffered
+        t3_match = {e for e in range(ENTRIES) if t3 is not None and slots[e] == t3}
+        d4_match = {e for e in range(ENTRIES) if d4 is not None and slots[e] == d4}
+        read = {bank_of(t3)} if t3 is not None and not t3_match else set()
+        pinned = t3_match | d4_match | r5_pin
 
-        # T3 reads its bank unless the write buffer holds the line
-        read = set()
-        matched = None
-        if t3:
-            if t3[0] in buffered:
-                matched = t3[0]
+        # W: merge, direct write to an idle bank, or the lowest free entry
+        loaded = set()
+        direct = None
+        if w is not None:
+            if w in slots:
+                loaded.add(slots.index(w))
+            elif bank_of(w) not in read:
+                direct = bank_of(w)
+            elif None in slots:
+                loaded.add(slots.index(None))
+                slots[slots.index(None)] = w
             else:
-                read.add(t3[1])
+                sys.exit("write buffer overflow in cycle %d" % now)
 
-        # One drain per idle bank, never the entry that T3 matched
-        drained = []
+        # Lowest unpinned entry of each bank that T3 and W leave idle
         for bank in (0, 1):
-            if bank in read:
+            if bank in read or bank == direct:
                 continue
-            for entry in buffer:
-                if entry[1] == bank and entry[0] != matched:
-                    drained.append(entry)
+            for e in range(ENTRIES):
+                if slots[e] is not None and bank_of(slots[e]) == bank and e not in pinned:
+                    if e not in loaded:
+                        slots[e] = None
                     break
 
-        # R5 rewrites its line, keeping an entry that drains in this cycle
-        rewritten = r5[0] if r5 else None
-        for entry in drained:
-            if entry[0] != rewritten:
-                buffer.remove(entry)
-        if r5 and r5[0] not in {line for line, bank in buffer}:
-            if len(buffer) >= BUFFER:
-                sys.exit("write buffer overflow in cycle %d" % cycle)
-            buffer.append(r5)
+        # Issue hold for the next cycle
+        capture = f2 is not None and not issue_hold
+        may_allocate_d4 = d4 is not None and not d4_match
+        may_allocate_r5 = r5 is not None and not r5_pin
+        count = ENTRIES - slots.count(None)
+        if may_allocate_r5 and capture:
+            count += 1
+        next_hold = may_allocate_d4 and count >= ENTRIES
 
+        # Registers
+        w = r5
         r5 = d4
+        r5_pin = d4_match
         d4 = t3
-        if hold:
-            t3 = None
-        else:
-            t3 = f2
-            index += 1
-            f2 = stream(index)
-            if cycle >= CYCLES // 2:
-                issued += 1
-    return issued / (CYCLES - CYCLES // 2)
+        t3 = f2 if capture else None
+        if capture:
+            captures.append(now)
+            issued += 1
+            f2 = stream(issued)
+        issue_hold = next_hold
+        now += 1
+        if now > 100 * beats:
+            sys.exit("no progress")
+    # The first quarter is the start from an empty buffer
+    first = beats // 4
+    return (captures[-1] - captures[first]) / (beats - 1 - first)
 
 
-# Streams of rewriting stores as (line, bank); every line hits in the tags
+def footprint(offsets, group_step):
+    # Eight 32-lane instructions, each a group of four tiles, written twice
+    def line(k):
+        instruction = (k // 4) % 8
+        return 4096 + instruction * group_step * 4 + offsets[k % 4]
+    return line
+
+
+# Every fourth line address is in bank 0
+def one_bank(lines):
+    return lambda k: 4 * (k % lines)
+
+
+# Stated intervals in cycles per beat
 streams = [
-    ("one line", lambda k: (0, 0), 1.0),
-    ("lines of one bank", lambda k: (2 * (k % 16), 0), 0.5),
-    ("lines of alternating banks", lambda k: (k % 16, k % 2), 1.0),
+    ("back-to-back stores to one line", lambda k: 100, 1.0),
+    ("first writes over 2x2", footprint((0, 1, 2, 3), 1), 1.0),
+    ("first writes over 1x4", footprint((0, 1, 4, 5), 2), 1.0),
+    ("first writes over 4x1", footprint((0, 2, 64, 66), 1), 1.0),
+    ("one-bank stream over 16 lines", one_bank(16), 2.0),
+    ("one-bank stream, each line once", one_bank(1 << 20), 2.0),
 ]
 
 failed = False
-for name, stream, expected in streams:
-    rate = issue_rate(stream)
-    print("%-28s %.2f beats per cycle (stated %.2f)" % (name, rate, expected))
-    if abs(rate - expected) > 0.01:
+for name, stream, stated in streams:
+    interval = cycles_per_beat(stream, 1024)
+    print("%-34s %.3f cycles per beat (stated %.1f)" % (name, interval, stated))
+    if interval > stated + 1e-9:
         failed = True
 sys.exit(1 if failed else 0)

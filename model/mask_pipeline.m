@@ -1,50 +1,52 @@
--- Mask cache pipeline T3 to R5, one rule per clock cycle
+-- Mask cache pipeline F2 to W with the miss handler, one rule per core clock cycle
 
 const
+  SETS: 2;
   WAYS: 2;
   LINES: 4;
   BUFFER: 2;
   REPLAY: 3;
   VALUES: 3;
-  SEQS: 8;
+  SEQS: 6;
 
-  -- 0: as specified
-  -- 1: D4 does not search the write buffer again
-  -- 2: no forward from R5 to the next beat in R5
-  -- 3: issue held on valid entries only, stores in T3 to R5 not counted
-  -- 4: an entry may drain in the cycle in which T3 matches it
-  -- 5: a draining entry is freed even when R5 rewrites it in that cycle
-  -- 6: miss and flush go to the drain step at once, without waiting for
-  --    older beats to pass R5
-  -- 7: miss handler does not drain the write buffer
-  -- 8: replay buffer of two entries
+  -- 0: as implemented
+  -- 1: a drain ignores the entries pinned by beats in T3, D4 and R5
+  -- 2: a drain ignores the entry pinned by the beat in R5
+  -- 3: D4 has no W source, only the write buffer and the bank
+  -- 4: D4 takes a write-buffer entry ahead of W
+  -- 5: no forward from R5 to the next beat in R5
+  -- 6: issue_hold leaves out the store in R5 ahead of a captured lookup
+  -- 7: an entry that W merges into is freed when it drains in that cycle
+  -- 8: W writes its bank directly even when T3 reads that bank
+  -- 9: W writes its bank directly even when its line has an entry
+  -- 10: the banks count as busy while the miss handler runs
+  -- 11: the miss handler waits for W only, not for D4 and R5
+  -- 12: replay buffer of two entries
+  -- 13: a retirement in the replay cycle is lost
   MUTATION: 0;
 
 type
   Line: 0..LINES-1;
-  Set: 0..1;
+  Set: 0..SETS-1;
   Way: 0..WAYS-1;
   Entry: 0..BUFFER-1;
   Value: 0..VALUES-1;
   Seq: 0..SEQS-1;
   Kind: enum { NONE, LOAD, STORE, FLUSH };
-  Handler: enum { IDLE, MISS_WAIT, MISS_DRAIN, MISS_VICTIM, MISS_FILL, MISS_WRITE,
-                  FLUSH_WAIT, FLUSH_DRAIN, FLUSH_WALK, FLUSH_DONE };
+  State: enum { IDLE, WAIT_PIPE, TAG_READ, VICTIM, WALK_SET, WALK_LINE, WRITE_BACK_READ,
+                WRITE_BACK_SEND, FILL_SEND, FILL_WAIT, INSTALL, FLUSH_WAIT };
 
   Beat: record
     valid: boolean;
     kind: Kind;
     line: Line;
     seq: Seq;
-    way: Way;
-    buffered: boolean;
-    data: Value;
   end;
 
   Tag: record
     valid: boolean;
-    line: Line;
     dirty: boolean;
+    line: Line;
   end;
 
   BufferEntry: record
@@ -54,49 +56,60 @@ type
     data: Value;
   end;
 
-  Forward: record
-    valid: boolean;
-    line: Line;
-    data: Value;
-  end;
-
 var
-  -- cache arrays
+  -- line state and arrays
   tags: array[Set] of array[Way] of Tag;
   lru: array[Set] of Way;
   bank: array[Set] of array[Way] of Value;
   read_data: array[Set] of Value;
   buffer: array[Entry] of BufferEntry;
 
-  -- pipeline
+  -- front end
   f2: Beat;
-  t3: Beat;
-  d4: Beat;
-  r5: Beat;
-  forward: Forward;
-  replay: boolean;
-
-  -- front end replay buffer: beats that entered F2 and have not left T3
+  f2_replayed: boolean;
   queue: array[0..REPLAY-1] of Beat;
   queue_count: 0..REPLAY;
-  fed: 0..REPLAY;
+  replay_left: 0..REPLAY;
+  issue_hold: boolean;
+  replay_req: boolean;
+  t3_retire: boolean;
 
-  -- miss and flush handler
-  handler: Handler;
+  -- pipeline registers
+  t3: Beat;
+  d4: Beat;
+  d4_way: Way;
+  r5: Beat;
+  r5_way: Way;
+  r5_forward: boolean;
+  r5_pin: array[Entry] of boolean;
+  line_reg: Value;
+  w_valid: boolean;
+  w_store: boolean;
+  w_changed: boolean;
+  w_line: Line;
+  w_way: Way;
+  w_data: Value;
+
+  -- miss handler and flush walk
+  state: State;
+  handler_set: Set;
+  handler_way: Way;
+  handler_flush: boolean;
   miss_line: Line;
-  miss_way: Way;
-  fill_data: Value;
-  walk: 0..2 * WAYS;
+  victim_line: Line;
+  walk_ways: array[Way] of boolean;
   flush_seq: Seq;
   missed_seq: Seq;
 
   -- L2 and reference
   l2: array[Line] of Value;
+  writes_pending: boolean;
   latest: array[Line] of Value;
-  next_seq: Seq;
+  next_seq: 0..SEQS;
 
--- Functions
+-- Lines and data
 
+-- Lines 0, 1 and 2 share set 0 (bank 0) and line 3 is alone in set 1 (bank 1)
 function set_of(line: Line): Set;
 begin
   if line = LINES - 1 then
@@ -106,26 +119,35 @@ begin
   end;
 end;
 
--- Lines 0, 1 and 2 share set 0 and are interchangeable, so line 0 alone
--- carries loads and a checked value. Stores to lines 1, 2 and 3 take
--- write-buffer entries, dirty ways and victims and leave their value at 0.
+-- Only line 0 carries a value. The other lines' stores count as changes
+-- and take entries, dirty bits and victims, but leave the value at 0.
 function tracked(line: Line): boolean;
 begin
   return line = 0;
 end;
 
-function offered(kind: Kind; line: Line): boolean;
+-- A store moves the tracked line one step up and stops at the top value,
+-- so stores that change nothing occur as well
+function rewrite(line: Line; value: Value): Value;
 begin
-  return kind = STORE | line = 0;
+  if tracked(line) & value < VALUES - 1 then
+    return value + 1;
+  else
+    return value;
+  end;
 end;
 
-function replay_size(): 0..REPLAY;
+function changes(line: Line; value: Value): boolean;
 begin
-  if MUTATION = 8 then
-    return REPLAY - 1;
-  else
-    return REPLAY;
-  end;
+  return !tracked(line) | value < VALUES - 1;
+end;
+
+function offered(kind: Kind; line: Line): boolean;
+begin
+  return kind = NONE & line = 0
+    | kind = LOAD & tracked(line)
+    | kind = STORE
+    | kind = FLUSH & line = 0;
 end;
 
 function cached(line: Line): boolean;
@@ -138,52 +160,29 @@ begin
   return exists e: Entry do buffer[e].valid & buffer[e].line = line end;
 end;
 
+function is_lookup(beat: Beat): boolean;
+begin
+  return beat.valid & (beat.kind = LOAD | beat.kind = STORE);
+end;
+
 function is_store(beat: Beat): boolean;
 begin
   return beat.valid & beat.kind = STORE;
 end;
 
--- T3 holds a load or store of bank s in this cycle. It counts as reading the
--- bank even when it hits in the write buffer.
-function t3_uses(s: Set): boolean;
+function replay_size(): 0..REPLAY;
 begin
-  return t3.valid & !replay & t3.kind != FLUSH & set_of(t3.line) = s;
-end;
-
--- The entry that drains in this cycle in a bank that T3 does not use
-function certain_drain(e: Entry): boolean;
-begin
-  return buffer[e].valid & !t3_uses(set_of(buffer[e].line))
-    & !(exists f: Entry do f < e & buffer[f].valid & set_of(buffer[f].line) = set_of(buffer[e].line) end);
-end;
-
--- Lines that will hold an entry after this cycle's edge: entries that stay,
--- and lines that a store in T3, D4 or R5 may still add. Stores to one line
--- share their entry, so back-to-back stores to one line never stall here.
-function buffer_lines(): 0..LINES;
-var count: 0..LINES;
-begin
-  count := 0;
-  for l: Line do
-    if (exists e: Entry do buffer[e].valid & buffer[e].line = l & !certain_drain(e) end)
-       | (MUTATION != 3
-          & ((is_store(t3) & t3.line = l) | (is_store(d4) & d4.line = l) | (is_store(r5) & r5.line = l))) then
-      count := count + 1;
-    end;
+  if MUTATION = 12 then
+    return REPLAY - 1;
+  else
+    return REPLAY;
   end;
-  return count;
 end;
 
-function issue_hold(): boolean;
+-- F2 takes a new beat from F1
+function f2_accept(): boolean;
 begin
-  return handler != IDLE | buffer_lines() >= BUFFER;
-end;
-
--- F2 takes a new beat from F1 in this cycle: it is free or issues, and no
--- replayed beat is waiting
-function takes_new(): boolean;
-begin
-  return !replay & !(f2.valid & issue_hold()) & fed >= queue_count;
+  return !replay_req & replay_left = 0 & (!f2.valid | !issue_hold);
 end;
 
 procedure clear_beat(var beat: Beat);
@@ -195,7 +194,7 @@ end;
 procedure renumber(var beat: Beat);
 begin
   if beat.valid then
-    assert beat.seq > 0 "beat older than the one that left R5";
+    assert beat.seq > 0 "a beat left for A6 twice or ahead of an older one";
     beat.seq := beat.seq - 1;
   end;
 end;
@@ -218,39 +217,64 @@ begin
     undefine buffer[e];
     buffer[e].valid := false;
   end;
+
   clear_beat(f2);
-  clear_beat(t3);
-  clear_beat(d4);
-  clear_beat(r5);
-  undefine forward;
-  forward.valid := false;
-  replay := false;
+  f2_replayed := false;
   for k: 0..REPLAY-1 do
     clear_beat(queue[k]);
   end;
   queue_count := 0;
-  fed := 0;
-  handler := IDLE;
+  replay_left := 0;
+  issue_hold := false;
+  replay_req := false;
+  t3_retire := false;
+
+  clear_beat(t3);
+  clear_beat(d4);
+  undefine d4_way;
+  clear_beat(r5);
+  undefine r5_way;
+  r5_forward := false;
+  for e: Entry do
+    r5_pin[e] := false;
+  end;
+  undefine line_reg;
+  w_valid := false;
+  undefine w_store;
+  undefine w_changed;
+  undefine w_line;
+  undefine w_way;
+  undefine w_data;
+
+  state := IDLE;
+  undefine handler_set;
+  undefine handler_way;
+  handler_flush := false;
   undefine miss_line;
-  undefine miss_way;
-  undefine fill_data;
-  undefine walk;
+  undefine victim_line;
+  for w: Way do
+    walk_ways[w] := false;
+  end;
   undefine flush_seq;
   undefine missed_seq;
+
   for l: Line do
     l2[l] := 0;
     latest[l] := 0;
   end;
+  writes_pending := false;
   next_seq := 0;
 end;
 
--- One core clock cycle. The rule's parameters are the environment's choices:
--- the beat that the front end offers to F2 and whether the fill arrives.
+-- One core clock cycle. The parameters are the environment's choices: the
+-- beat that F1 offers, and the L2 link's ready, fill and acknowledgement.
 
-ruleset kind: Kind; new_line: Line; fill_arrives: boolean do
+ruleset kind: Kind; new_line: Line; ready: boolean; fill: boolean; ack: boolean do
 rule "clock"
-  offered(kind, new_line) & (kind = NONE | takes_new())
-  & (!fill_arrives | handler = MISS_FILL)
+  offered(kind, new_line) & (kind = NONE | f2_accept())
+  & (!ready | state = WRITE_BACK_SEND | state = FILL_SEND)
+  & (!fill | state = FILL_WAIT)
+  & (!ack | (writes_pending & state = FLUSH_WAIT))
 ==>
 var n_tags: array[Set] of array[Way] of Tag;
 var n_lru: array[Set] of Way;
@@ -258,355 +282,556 @@ var n_bank: array[Set] of array[Way] of Value;
 var n_read: array[Set] of Value;
 var n_buffer: array[Entry] of BufferEntry;
 var n_f2: Beat;
-var n_t3: Beat;
-var n_d4: Beat;
-var n_r5: Beat;
-var n_forward: Forward;
+var n_f2_replayed: boolean;
 var n_queue: array[0..REPLAY-1] of Beat;
 var n_queue_count: 0..REPLAY;
-var n_fed: 0..REPLAY;
-var n_handler: Handler;
+var n_replay_left: 0..REPLAY;
+var n_t3: Beat;
+var n_d4: Beat;
+var n_d4_way: Way;
+var n_r5: Beat;
+var n_r5_way: Way;
+var n_r5_forward: boolean;
+var n_r5_pin: array[Entry] of boolean;
+var n_line_reg: Value;
+var n_issue_hold: boolean;
+var n_w_valid: boolean;
+var n_w_store: boolean;
+var n_w_changed: boolean;
+var n_w_line: Line;
+var n_w_way: Way;
+var n_w_data: Value;
+var n_writes_pending: boolean;
+var n_state: State;
 var n_l2: array[Line] of Value;
 var n_latest: array[Line] of Value;
-var bank_busy: array[Set] of boolean;
+
+var capture: boolean;
+var t3_live: boolean;
+var t3_lookup: boolean;
+var t3_hit: boolean;
+var t3_way: Way;
+var t3_miss: boolean;
+var t3_start: boolean;
+var t3_pass: boolean;
 var t3_match: array[Entry] of boolean;
-var draining: array[Entry] of boolean;
-var rewritten: array[Entry] of boolean;
-var retire: boolean;
+var t3_buffer_hit: boolean;
+var bank_read: array[Set] of boolean;
+var accesses: array[Set] of 0..4;
+var d4_from_w: boolean;
+var d4_match: array[Entry] of boolean;
+var d4_buffer_hit: boolean;
+var line_loads: 0..3;
+var pinned: array[Entry] of boolean;
+var w_write: boolean;
+var merge: boolean;
+var merge_entry: Entry;
+var write_direct: boolean;
+var allocate: boolean;
+var drained: array[Entry] of boolean;
+var loaded: array[Entry] of boolean;
+var count_next: 0..BUFFER;
+var may_allocate_d4: boolean;
+var may_allocate_r5: boolean;
+var handler_hold: boolean;
+var handler_a6: boolean;
 var departed: boolean;
-var start_replay: boolean;
-var hold: boolean;
+var base: Value;
+var value: Value;
+var push: boolean;
+var reload: boolean;
+var pointer: 0..REPLAY-1;
 var found: boolean;
 var set: Set;
 var way: Way;
-var base: Value;
-var value: Value;
-var entry: Entry;
+var lowest: Way;
+var walk_left: boolean;
+var first: 0..1;
 begin
   n_tags := tags;
   n_lru := lru;
   n_bank := bank;
   n_buffer := buffer;
-  n_queue := queue;
-  n_queue_count := queue_count;
-  n_fed := fed;
-  n_handler := handler;
+  n_state := state;
   n_l2 := l2;
   n_latest := latest;
-  clear_beat(n_f2);
+  for s: Set do
+    undefine n_read[s];
+    bank_read[s] := false;
+    accesses[s] := 0;
+  end;
   clear_beat(n_t3);
   clear_beat(n_d4);
+  undefine n_d4_way;
   clear_beat(n_r5);
-  for s: Set do
-    bank_busy[s] := false;
-    undefine n_read[s];
-  end;
+  undefine n_r5_way;
+  n_r5_forward := false;
   for e: Entry do
-    t3_match[e] := false;
-    draining[e] := false;
-    rewritten[e] := false;
+    n_r5_pin[e] := false;
+    drained[e] := false;
+    loaded[e] := false;
   end;
-  retire := false;
-  departed := false;
-  start_replay := false;
-
-  -- T3: tag compare and write-buffer search
-  if t3.valid & !replay then
-    if t3.kind = FLUSH then
-      assert handler = IDLE "flush reached T3 while the handler was busy";
-      if MUTATION = 6 then
-        n_handler := FLUSH_DRAIN;
-      else
-        n_handler := FLUSH_WAIT;
-      end;
-      flush_seq := t3.seq;
-      retire := true;
-      start_replay := true;
-    else
-      set := set_of(t3.line);
-      found := false;
-      for w: Way do
-        if tags[set][w].valid & tags[set][w].line = t3.line then
-          found := true;
-          way := w;
-        end;
-      end;
-      if !isundefined(missed_seq) then
-        if t3.seq = missed_seq then
-          assert found "replayed beat missed again";
-          undefine missed_seq;
-        end;
-      end;
-      if found then
-        n_d4 := t3;
-        n_d4.way := way;
-        n_d4.buffered := false;
-        undefine n_d4.data;
-        found := false;
-        for e: Entry do
-          if buffer[e].valid & buffer[e].line = t3.line then
-            found := true;
-            t3_match[e] := true;
-            if MUTATION = 1 then
-              n_d4.buffered := true;
-              n_d4.data := buffer[e].data;
-            end;
-          end;
-        end;
-        if !found then
-          bank_busy[set] := true;
-          n_read[set] := bank[set][way];
-        end;
-        n_lru[set] := (way + 1) % WAYS;
-        retire := true;
-      else
-        assert handler = IDLE "miss in T3 while the handler was busy";
-        if MUTATION = 6 then
-          n_handler := MISS_DRAIN;
-        else
-          n_handler := MISS_WAIT;
-        end;
-        miss_line := t3.line;
-        missed_seq := t3.seq;
-        start_replay := true;
-      end;
-    end;
-  end;
-
-  -- Miss and flush handler
-  switch handler
-  case MISS_WAIT:
-    if !d4.valid & !r5.valid then
-      n_handler := MISS_DRAIN;
-    end;
-
-  case FLUSH_WAIT:
-    if !d4.valid & !r5.valid then
-      n_handler := FLUSH_DRAIN;
-    end;
-
-  case MISS_DRAIN:
-    if !(exists e: Entry do buffer[e].valid end) | MUTATION = 7 then
-      n_handler := MISS_VICTIM;
-    end;
-
-  case FLUSH_DRAIN:
-    if !(exists e: Entry do buffer[e].valid end) then
-      n_handler := FLUSH_WALK;
-      walk := 0;
-    end;
-
-  case MISS_VICTIM:
-    set := set_of(miss_line);
-    way := lru[set];
-    for w: Way do
-      if !tags[set][WAYS - 1 - w].valid then
-        way := WAYS - 1 - w;
-      end;
-    end;
-    if tags[set][way].valid & tags[set][way].dirty then
-      bank_busy[set] := true;
-      n_l2[tags[set][way].line] := bank[set][way];
-    end;
-    miss_way := way;
-    n_handler := MISS_FILL;
-
-  case MISS_FILL:
-    if fill_arrives then
-      fill_data := l2[miss_line];
-      n_handler := MISS_WRITE;
-    end;
-
-  case MISS_WRITE:
-    set := set_of(miss_line);
-    bank_busy[set] := true;
-    n_bank[set][miss_way] := fill_data;
-    n_tags[set][miss_way].valid := true;
-    n_tags[set][miss_way].line := miss_line;
-    n_tags[set][miss_way].dirty := false;
-    undefine miss_line;
-    undefine miss_way;
-    undefine fill_data;
-    n_handler := IDLE;
-
-  case FLUSH_WALK:
-    set := walk / WAYS;
-    way := walk % WAYS;
-    if tags[set][way].valid & tags[set][way].dirty then
-      bank_busy[set] := true;
-      n_l2[tags[set][way].line] := bank[set][way];
-      n_tags[set][way].dirty := false;
-    end;
-    walk := walk + 1;
-    if walk = 2 * WAYS then
-      undefine walk;
-      n_handler := FLUSH_DONE;
-    end;
-
-  case FLUSH_DONE:
-    for l: Line do
-      assert l2[l] = latest[l] "L2 does not hold the latest line after a flush";
-    end;
-    assert flush_seq = 0 "flush completed out of order";
-    departed := true;
-    undefine flush_seq;
-    for s: Set do
-      for w: Way do
-        undefine n_tags[s][w];
-        n_tags[s][w].valid := false;
-        n_tags[s][w].dirty := false;
-      end;
-      n_lru[s] := 0;
-    end;
-    n_handler := IDLE;
-
+  if isundefined(line_reg) then
+    undefine n_line_reg;
   else
+    n_line_reg := line_reg;
   end;
+  line_loads := 0;
+  handler_a6 := false;
+  departed := false;
 
-  -- Drain: one entry per bank in a cycle when the bank is idle
-  for s: Set do
-    found := false;
-    for e: Entry do
-      if !found & !bank_busy[s] & buffer[e].valid & set_of(buffer[e].line) = s
-         & (!t3_match[e] | MUTATION = 4) then
-        found := true;
-        draining[e] := true;
-        n_bank[s][buffer[e].way] := buffer[e].data;
-        n_tags[s][buffer[e].way].dirty := true;
+  capture := f2.valid & !issue_hold;
+  assert !(capture & replay_req) "beat captured in a replay cycle";
+
+  -- T3: tag compare, buffer search, bank read
+  t3_live := t3.valid & !replay_req;
+  t3_lookup := is_lookup(t3);
+  t3_hit := false;
+  undefine t3_way;
+  if t3_lookup then
+    set := set_of(t3.line);
+    for v: Way do
+      if tags[set][v].valid & tags[set][v].line = t3.line then
+        t3_hit := true;
+        t3_way := v;
       end;
     end;
   end;
+  t3_miss := t3_live & t3_lookup & !t3_hit;
+  t3_start := t3_miss | (t3_live & t3.kind = FLUSH);
+  t3_pass := t3_live & !t3_miss & t3.kind != FLUSH;
+  t3_buffer_hit := false;
+  for e: Entry do
+    t3_match[e] := t3_live & t3_lookup & buffer[e].valid & buffer[e].line = t3.line;
+    t3_buffer_hit := t3_buffer_hit | t3_match[e];
+  end;
+  if t3_live & t3_lookup & !t3_buffer_hit then
+    set := set_of(t3.line);
+    bank_read[set] := true;
+    accesses[set] := accesses[set] + 1;
+    if t3_hit then
+      n_read[set] := bank[set][t3_way];
+    end;
+  end;
+  if t3_live & t3_lookup & t3_hit then
+    n_lru[set_of(t3.line)] := (t3_way + 1) % WAYS;
+  end;
+  if t3_miss & !isundefined(missed_seq) then
+    assert t3.seq != missed_seq "replayed beat missed again";
+  end;
+  if t3_live & t3_lookup & t3_hit & !isundefined(missed_seq) then
+    if t3.seq = missed_seq then
+      undefine missed_seq;
+    end;
+  end;
 
-  -- D4: bank data, or the newest write-buffer copy
-  if d4.valid then
-    set := set_of(d4.line);
-    n_r5 := d4;
-    n_r5.buffered := false;
-    found := false;
-    if MUTATION = 1 then
-      if d4.buffered then
-        found := true;
-        n_r5.data := d4.data;
-      end;
+  -- Retirement from T3 in request order
+  if t3_live & !t3_miss then
+    if t3_retire then
+      first := 1;
     else
+      first := 0;
+    end;
+    assert queue_count > first "beat left T3 without a replay entry";
+    assert queue[first].seq = t3.seq "beat left T3 out of order";
+  end;
+
+  -- D4: W, then a buffer entry, then the bank
+  d4_from_w := d4.valid & w_valid & w_line = d4.line;
+  d4_buffer_hit := false;
+  for e: Entry do
+    d4_match[e] := d4.valid & buffer[e].valid & buffer[e].line = d4.line;
+    d4_buffer_hit := d4_buffer_hit | d4_match[e];
+  end;
+  if d4.valid then
+    line_loads := line_loads + 1;
+    if d4_from_w & MUTATION != 3 & !(MUTATION = 4 & d4_buffer_hit) then
+      n_line_reg := w_data;
+    elsif d4_buffer_hit then
       for e: Entry do
-        if buffer[e].valid & buffer[e].line = d4.line then
-          found := true;
-          n_r5.data := buffer[e].data;
+        if d4_match[e] then
+          n_line_reg := buffer[e].data;
         end;
       end;
+    elsif isundefined(read_data[set_of(d4.line)]) then
+      -- The macro still shows an older read, which only the R5 forward may replace
+      undefine n_line_reg;
+    else
+      n_line_reg := read_data[set_of(d4.line)];
     end;
-    if !found then
-      assert !isundefined(read_data[set]) "D4 has neither bank data nor a write-buffer copy";
-      n_r5.data := read_data[set];
-    end;
+    n_r5 := d4;
+    n_r5_way := d4_way;
+    n_r5_forward := r5.valid & r5.line = d4.line;
+    n_r5_pin := d4_match;
   end;
 
-  -- R5: forward, check, rewrite into the write buffer
+  -- Pins: entries matched by a beat in T3, D4 or R5
+  for e: Entry do
+    pinned[e] := MUTATION != 1 & (t3_match[e] | d4_match[e] | (r5_pin[e] & MUTATION != 2));
+  end;
+
+  -- R5: forward select, rewrite, check against the reference
   if r5.valid then
-    if MUTATION != 2 & forward.valid & forward.line = r5.line then
-      base := forward.data;
+    if r5_forward & MUTATION != 5 then
+      base := w_data;
     else
-      base := r5.data;
+      assert !isundefined(line_reg) "R5 took bank data that T3 did not read";
+      base := line_reg;
     end;
+    assert base = latest[r5.line] "R5 worked on a stale mask line";
     assert r5.seq = 0 "beats left R5 out of order";
     departed := true;
-    assert base = latest[r5.line] "R5 worked on a stale mask line";
-    value := base;
     if r5.kind = STORE then
-      if tracked(r5.line) then
-        value := (base + 1) % VALUES;
-      end;
+      value := rewrite(r5.line, base);
       n_latest[r5.line] := value;
-      found := false;
-      for e: Entry do
-        if buffer[e].valid & buffer[e].line = r5.line then
-          found := true;
-          rewritten[e] := true;
-          n_buffer[e].data := value;
-        end;
-      end;
-      if !found then
-        for e: Entry do
-          if !found & !buffer[e].valid then
-            found := true;
-            entry := e;
-          end;
-        end;
-        assert found "write buffer full when R5 rewrote a line";
-        n_buffer[entry].valid := true;
-        n_buffer[entry].line := r5.line;
-        n_buffer[entry].way := r5.way;
-        n_buffer[entry].data := value;
-      end;
+    else
+      value := base;
     end;
-    n_forward.valid := true;
-    n_forward.line := r5.line;
-    n_forward.data := value;
-  else
-    undefine n_forward;
-    n_forward.valid := false;
   end;
 
+  -- W: merge, direct write, or the lowest free entry
+  w_write := w_valid & w_store & w_changed;
+  merge := false;
+  undefine merge_entry;
   for e: Entry do
-    if draining[e] & (!rewritten[e] | MUTATION = 5) then
+    if w_write & buffer[e].valid & buffer[e].line = w_line then
+      merge := true;
+      merge_entry := e;
+    end;
+  end;
+  if MUTATION = 10 & state != IDLE then
+    for s: Set do
+      bank_read[s] := true;
+    end;
+  end;
+  if MUTATION = 9 & merge & !bank_read[set_of(w_line)] then
+    merge := false;
+  end;
+  write_direct := w_write & !merge & (!bank_read[set_of(w_line)] | MUTATION = 8);
+  allocate := w_write & !merge & !write_direct;
+  if merge then
+    loaded[merge_entry] := true;
+    n_buffer[merge_entry].data := w_data;
+  end;
+  if write_direct then
+    set := set_of(w_line);
+    accesses[set] := accesses[set] + 1;
+    n_bank[set][w_way] := w_data;
+  end;
+  if allocate then
+    found := false;
+    for e: Entry do
+      if !found & !buffer[e].valid then
+        found := true;
+        loaded[e] := true;
+        n_buffer[e].valid := true;
+        n_buffer[e].line := w_line;
+        n_buffer[e].way := w_way;
+        n_buffer[e].data := w_data;
+      end;
+    end;
+    assert found "write buffer full when W wrote a line";
+  end;
+  if w_write then
+    n_tags[set_of(w_line)][w_way].dirty := true;
+  end;
+
+  -- Drain: the lowest unpinned entry of each bank that T3 and W leave idle
+  for s: Set do
+    found := false;
+    if !bank_read[s] & !(write_direct & set_of(w_line) = s) then
+      for e: Entry do
+        if !found & buffer[e].valid & !pinned[e] & set_of(buffer[e].line) = s then
+          found := true;
+          drained[e] := true;
+          accesses[s] := accesses[s] + 1;
+          n_bank[s][buffer[e].way] := buffer[e].data;
+        end;
+      end;
+    end;
+  end;
+  for e: Entry do
+    if drained[e] & (!loaded[e] | MUTATION = 7) then
       undefine n_buffer[e];
       n_buffer[e].valid := false;
     end;
   end;
+  count_next := 0;
+  for e: Entry do
+    if n_buffer[e].valid then
+      count_next := count_next + 1;
+    end;
+  end;
 
-  -- Front end: retire from T3, replay, issue, refill F2
-  if retire then
-    assert n_queue_count > 0 & n_queue[0].seq = t3.seq "beat left T3 out of order";
+  -- Miss handler and flush walk
+  handler_hold := false;
+  switch state
+  case IDLE:
+    handler_hold := t3_start;
+    if t3_start then
+      n_state := WAIT_PIPE;
+      handler_flush := t3.kind = FLUSH;
+      if t3.kind = FLUSH then
+        handler_set := 0;
+        flush_seq := t3.seq;
+      else
+        handler_set := set_of(t3.line);
+        miss_line := t3.line;
+        missed_seq := t3.seq;
+      end;
+    end;
+
+  case WAIT_PIPE:
+    handler_hold := true;
+    if (MUTATION = 11 | (!d4.valid & !r5.valid)) & !w_valid
+       & !(exists e: Entry do buffer[e].valid end) then
+      if handler_flush then
+        n_state := WALK_SET;
+      else
+        n_state := TAG_READ;
+      end;
+    end;
+
+  case TAG_READ:
+    handler_hold := true;
+    n_state := VICTIM;
+
+  case VICTIM:
+    handler_hold := true;
+    way := lru[handler_set];
+    for v: Way do
+      if !tags[handler_set][WAYS - 1 - v].valid then
+        way := WAYS - 1 - v;
+      end;
+    end;
+    handler_way := way;
+    if tags[handler_set][way].valid & tags[handler_set][way].dirty then
+      accesses[handler_set] := accesses[handler_set] + 1;
+      n_read[handler_set] := bank[handler_set][way];
+      victim_line := tags[handler_set][way].line;
+      n_state := WRITE_BACK_READ;
+    else
+      n_state := FILL_SEND;
+    end;
+
+  case WALK_SET:
+    handler_hold := true;
+    walk_left := false;
+    for v: Way do
+      walk_ways[v] := tags[handler_set][v].valid & tags[handler_set][v].dirty;
+      walk_left := walk_left | walk_ways[v];
+    end;
+    if walk_left then
+      n_state := WALK_LINE;
+    elsif handler_set = SETS - 1 then
+      n_state := FLUSH_WAIT;
+      undefine handler_set;
+    else
+      handler_set := handler_set + 1;
+    end;
+
+  case WALK_LINE:
+    handler_hold := true;
+    found := false;
+    for v: Way do
+      if !found & walk_ways[v] then
+        found := true;
+        lowest := v;
+      end;
+    end;
+    walk_ways[lowest] := false;
+    accesses[handler_set] := accesses[handler_set] + 1;
+    n_read[handler_set] := bank[handler_set][lowest];
+    victim_line := tags[handler_set][lowest].line;
+    n_state := WRITE_BACK_READ;
+
+  case WRITE_BACK_READ:
+    handler_hold := true;
+    line_loads := line_loads + 1;
+    assert !w_valid & !(exists e: Entry do buffer[e].valid end) "handler capture beside a pipeline source";
+    assert !isundefined(read_data[handler_set]) "write-back without bank data";
+    n_line_reg := read_data[handler_set];
+    n_state := WRITE_BACK_SEND;
+
+  case WRITE_BACK_SEND:
+    handler_hold := true;
+    if ready then
+      assert !isundefined(line_reg) "write-back without data";
+      n_l2[victim_line] := line_reg;
+      undefine victim_line;
+      if !handler_flush then
+        n_state := FILL_SEND;
+      elsif exists v: Way do walk_ways[v] end then
+        n_state := WALK_LINE;
+      elsif handler_set = SETS - 1 then
+        n_state := FLUSH_WAIT;
+        undefine handler_set;
+      else
+        n_state := WALK_SET;
+        handler_set := handler_set + 1;
+      end;
+    end;
+
+  case FILL_SEND:
+    handler_hold := true;
+    if ready then
+      n_state := FILL_WAIT;
+    end;
+
+  case FILL_WAIT:
+    handler_hold := true;
+    if fill then
+      line_loads := line_loads + 1;
+      assert !w_valid & !(exists e: Entry do buffer[e].valid end) "handler capture beside a pipeline source";
+      n_line_reg := l2[miss_line];
+      n_state := INSTALL;
+    end;
+
+  case INSTALL:
+    accesses[handler_set] := accesses[handler_set] + 1;
+    n_bank[handler_set][handler_way] := line_reg;
+    n_tags[handler_set][handler_way].valid := true;
+    n_tags[handler_set][handler_way].dirty := false;
+    n_tags[handler_set][handler_way].line := miss_line;
+    n_state := IDLE;
+
+  case FLUSH_WAIT:
+    handler_hold := writes_pending;
+    if !writes_pending then
+      for l: Line do
+        assert l2[l] = latest[l] "L2 does not hold the latest line after a flush";
+      end;
+      assert flush_seq = 0 "flush completed out of order";
+      handler_a6 := true;
+      for s: Set do
+        for v: Way do
+          n_tags[s][v].valid := false;
+          n_tags[s][v].dirty := false;
+        end;
+        n_lru[s] := 0;
+      end;
+      n_state := IDLE;
+    end;
+  end;
+
+  n_writes_pending := (writes_pending & !ack) | (state = WRITE_BACK_SEND & ready & handler_flush);
+
+  if state != IDLE then
+    assert !t3_start "miss in T3 while the handler was busy";
+  end;
+  assert !(handler_a6 & r5.valid) "two beats for A6 in one cycle";
+  if handler_a6 then
+    departed := true;
+  end;
+  for s: Set do
+    assert accesses[s] <= 1 "two accesses to one bank in a cycle";
+  end;
+  assert line_loads <= 1 "line register loaded from two sources";
+
+  -- Issue hold: a store in D4 that may need an entry when it reaches W
+  may_allocate_d4 := is_store(d4) & !d4_buffer_hit;
+  may_allocate_r5 := is_store(r5) & !(exists e: Entry do r5_pin[e] end);
+  if MUTATION = 6 then
+    may_allocate_r5 := false;
+  end;
+  n_issue_hold := handler_hold
+    | (may_allocate_d4 & count_next + ((may_allocate_r5 & capture & is_lookup(f2)) ? 1 : 0) >= BUFFER);
+
+  -- W register
+  n_w_valid := r5.valid;
+  undefine n_w_store;
+  undefine n_w_changed;
+  undefine n_w_line;
+  undefine n_w_way;
+  undefine n_w_data;
+  if r5.valid then
+    n_w_store := r5.kind = STORE;
+    n_w_changed := r5.kind = STORE & changes(r5.line, base);
+    n_w_line := r5.line;
+    n_w_way := r5_way;
+    n_w_data := value;
+  end;
+
+  -- T3 and D4 registers
+  if capture then
+    n_t3 := f2;
+  end;
+  if t3_pass then
+    n_d4 := t3;
+    n_d4_way := t3_way;
+  end;
+
+  -- Front end: retire, replay, reload or issue into F2
+  n_queue := queue;
+  n_queue_count := queue_count;
+  push := f2.valid & !f2_replayed & (!issue_hold | replay_req);
+  reload := !replay_req & replay_left > 0 & (!f2.valid | !issue_hold);
+  if reload then
+    pointer := queue_count - replay_left;
+  end;
+  if t3_retire & !(MUTATION = 13 & replay_req) then
     for k: 0..REPLAY-2 do
       n_queue[k] := n_queue[k + 1];
     end;
     clear_beat(n_queue[REPLAY - 1]);
     n_queue_count := n_queue_count - 1;
-    n_fed := n_fed - 1;
   end;
-
-  if replay then
-    n_fed := 0;
+  if push then
+    assert n_queue_count < replay_size() "replay buffer full";
+    n_queue[n_queue_count] := f2;
+    n_queue_count := n_queue_count + 1;
+  end;
+  if replay_req then
+    n_replay_left := n_queue_count;
+  elsif reload then
+    n_replay_left := replay_left - 1;
   else
-    hold := issue_hold();
-    if f2.valid & hold then
-      n_f2 := f2;
-    else
-      if f2.valid then
-        n_t3 := f2;
-      end;
-      if n_fed < n_queue_count then
-        n_f2 := n_queue[n_fed];
-        n_fed := n_fed + 1;
-      elsif kind != NONE then
-        assert n_queue_count < replay_size() "replay buffer full";
-        n_f2.valid := true;
-        n_f2.kind := kind;
-        n_f2.line := new_line;
-        n_f2.seq := next_seq;
-        next_seq := next_seq + 1;
-        n_queue[n_queue_count] := n_f2;
-        n_queue_count := n_queue_count + 1;
-        n_fed := n_fed + 1;
-      end;
-    end;
+    n_replay_left := replay_left;
   end;
 
-  -- Idle ways hold nothing of interest, and the LRU bit only matters
-  -- when both ways are valid
+  clear_beat(n_f2);
+  n_f2_replayed := false;
+  if reload then
+    n_f2 := queue[pointer];
+    n_f2_replayed := true;
+  elsif kind != NONE then
+    assert next_seq < SEQS "too many beats in flight for the model";
+    n_f2.valid := true;
+    n_f2.kind := kind;
+    if kind != FLUSH then
+      n_f2.line := new_line;
+    end;
+    n_f2.seq := next_seq;
+    next_seq := next_seq + 1;
+  elsif f2.valid & issue_hold & !replay_req then
+    n_f2 := f2;
+    n_f2_replayed := f2_replayed;
+  end;
+
+  -- Idle state is left undefined
   for s: Set do
-    for w: Way do
-      if !n_tags[s][w].valid then
-        undefine n_bank[s][w];
+    for v: Way do
+      if !n_tags[s][v].valid then
+        undefine n_bank[s][v];
+        undefine n_tags[s][v].line;
       end;
     end;
-    if exists w: Way do !n_tags[s][w].valid end then
+    if exists v: Way do !n_tags[s][v].valid end then
       n_lru[s] := 0;
     end;
   end;
+  if !n_r5.valid & n_state != WRITE_BACK_SEND & n_state != INSTALL then
+    undefine n_line_reg;
+  end;
+  if n_state = IDLE then
+    undefine handler_set;
+    undefine handler_way;
+    undefine miss_line;
+    undefine flush_seq;
+    handler_flush := false;
+  end;
 
-  -- Sequence numbers count from the next beat due out of R5
+  -- Sequence numbers count from the next beat due at A6
   if departed then
     renumber(n_f2);
     renumber(n_t3);
@@ -615,7 +840,7 @@ begin
     for k: 0..REPLAY-1 do
       renumber(n_queue[k]);
     end;
-    if !isundefined(flush_seq) then
+    if !isundefined(flush_seq) & !handler_a6 then
       flush_seq := flush_seq - 1;
     end;
     if !isundefined(missed_seq) then
@@ -630,15 +855,45 @@ begin
   read_data := n_read;
   buffer := n_buffer;
   f2 := n_f2;
-  t3 := n_t3;
-  d4 := n_d4;
-  r5 := n_r5;
-  forward := n_forward;
-  replay := start_replay;
+  f2_replayed := n_f2_replayed;
   queue := n_queue;
   queue_count := n_queue_count;
-  fed := n_fed;
-  handler := n_handler;
+  replay_left := n_replay_left;
+  replay_req := t3_start;
+  t3_retire := t3_live & !t3_miss;
+  t3 := n_t3;
+  d4 := n_d4;
+  undefine d4_way;
+  if n_d4.valid then
+    d4_way := n_d4_way;
+  end;
+  r5 := n_r5;
+  undefine r5_way;
+  if n_r5.valid then
+    r5_way := n_r5_way;
+  end;
+  r5_forward := n_r5_forward;
+  r5_pin := n_r5_pin;
+  undefine line_reg;
+  if !isundefined(n_line_reg) then
+    line_reg := n_line_reg;
+  end;
+  issue_hold := n_issue_hold;
+  w_valid := n_w_valid;
+  undefine w_store;
+  undefine w_changed;
+  undefine w_line;
+  undefine w_way;
+  undefine w_data;
+  if n_w_valid then
+    w_store := n_w_store;
+    w_changed := n_w_changed;
+    w_line := n_w_line;
+    w_way := n_w_way;
+    w_data := n_w_data;
+  end;
+  writes_pending := n_writes_pending;
+  state := n_state;
   l2 := n_l2;
   latest := n_latest;
 end;
@@ -653,11 +908,12 @@ invariant "one write-buffer entry per line"
     end
   end;
 
-invariant "write-buffer entries belong to a present line"
+invariant "write-buffer entries belong to a present dirty line"
   forall e: Entry do
     buffer[e].valid ->
       (tags[set_of(buffer[e].line)][buffer[e].way].valid
-       & tags[set_of(buffer[e].line)][buffer[e].way].line = buffer[e].line)
+       & tags[set_of(buffer[e].line)][buffer[e].way].line = buffer[e].line
+       & tags[set_of(buffer[e].line)][buffer[e].way].dirty)
   end;
 
 invariant "a line sits in one way at most"
@@ -669,15 +925,21 @@ invariant "a line sits in one way at most"
     end
   end;
 
-invariant "the latest mask line is held somewhere"
+-- The newest copy of a line is in W, else in its entry, else in its way,
+-- else in the L2
+invariant "the latest mask line is held"
   forall l: Line do
-    buffered(l)
+    (w_valid & w_line = l) -> w_data = latest[l]
+  end
+  & forall l: Line do
+    (buffered(l) & !(w_valid & w_line = l & w_changed))
       -> (exists e: Entry do buffer[e].valid & buffer[e].line = l & buffer[e].data = latest[l] end)
   end
   & forall s: Set do
-    forall w: Way do
-      (tags[s][w].valid & !buffered(tags[s][w].line))
-        -> bank[s][w] = latest[tags[s][w].line]
+    forall v: Way do
+      (tags[s][v].valid & !buffered(tags[s][v].line)
+       & !(w_valid & w_line = tags[s][v].line & w_changed))
+        -> bank[s][v] = latest[tags[s][v].line]
     end
   end
   & forall l: Line do
@@ -686,9 +948,10 @@ invariant "the latest mask line is held somewhere"
 
 invariant "clean lines match the L2"
   forall s: Set do
-    forall w: Way do
-      (tags[s][w].valid & !tags[s][w].dirty & !buffered(tags[s][w].line))
-        -> bank[s][w] = l2[tags[s][w].line]
+    forall v: Way do
+      (tags[s][v].valid & !tags[s][v].dirty & !buffered(tags[s][v].line)
+       & !(w_valid & w_line = tags[s][v].line & w_changed))
+        -> bank[s][v] = l2[tags[s][v].line]
     end
   end;
 
@@ -697,24 +960,40 @@ invariant "clean lines match the L2"
 cover "stores to one line in T3, D4 and R5"
   is_store(t3) & is_store(d4) & is_store(r5) & t3.line = d4.line & d4.line = r5.line;
 
-cover "T3 finds in the write buffer a line that R5 rewrites"
-  is_store(r5) & t3.valid & t3.kind != FLUSH & t3.line = r5.line & buffered(r5.line);
+cover "W merges into an entry that T3 matches"
+  w_valid & w_changed & buffered(w_line) & is_lookup(t3) & !replay_req & t3.line = w_line;
 
-cover "R5 takes the last free write-buffer entry"
-  is_store(r5) & !buffered(r5.line)
-  & (exists e: Entry do !buffer[e].valid end)
-  & !(exists e: Entry do exists f: Entry do e != f & !buffer[e].valid & !buffer[f].valid end end);
+cover "write buffer full"
+  forall e: Entry do buffer[e].valid end;
+
+cover "write buffer full with a changed line in W that has no entry"
+  (forall e: Entry do buffer[e].valid end) & w_valid & w_changed & !buffered(w_line);
 
 cover "issue held by the write buffer with a store in F2"
-  handler = IDLE & !replay & is_store(f2) & buffer_lines() >= BUFFER;
+  state = IDLE & issue_hold & !replay_req & is_store(f2);
 
-cover "miss with a dirty line in a full set"
-  handler = MISS_VICTIM
-  & forall w: Way do tags[set_of(miss_line)][w].valid end
-  & exists w: Way do tags[set_of(miss_line)][w].dirty end;
+cover "pinned entry in an idle bank"
+  exists e: Entry do
+    buffer[e].valid & r5_pin[e] & !(is_lookup(t3) & !replay_req & set_of(t3.line) = set_of(buffer[e].line))
+  end;
+
+cover "direct write while the other bank drains"
+  w_valid & w_changed & !buffered(w_line) & !is_lookup(t3)
+  & exists e: Entry do buffer[e].valid & set_of(buffer[e].line) != set_of(w_line) end;
+
+cover "miss with a dirty victim in a full set"
+  state = VICTIM
+  & forall v: Way do tags[handler_set][v].valid end
+  & exists v: Way do tags[handler_set][v].dirty end;
+
+cover "miss behind a store in R5"
+  state = WAIT_PIPE & !handler_flush & is_store(r5);
 
 cover "replay buffer full"
   queue_count = REPLAY;
 
-cover "flush finds a dirty line"
-  handler = FLUSH_WALK & exists s: Set do exists w: Way do tags[s][w].dirty end end;
+cover "flush walk writes back a line"
+  state = WRITE_BACK_SEND & handler_flush;
+
+cover "flush waits for a write-back"
+  state = FLUSH_WAIT & writes_pending;
