@@ -1,3 +1,4 @@
++incdir+tests/unit
 rtl/mslsu_pkg.sv
 models/fakeram_256x128.v
 models/fakeram7_128x64.v

@@ -963,6 +963,9 @@ module mask_cache_tb;
     l2_delay_max = 4;
   endtask
 
+  // Counterexamples of the pipeline model
+`include "mask_cache_sequences.svh"
+
   initial begin
     int seed;
     verbose = $test$plusargs("verbose");
@@ -991,6 +994,21 @@ module mask_cache_tb;
     phase_pressure(20);
     phase_miss_behind_buffer(60);
     phase_random(4000);
+
+    sequence_pins();
+    sequence_r5_pin();
+    sequence_w_source();
+    sequence_w_first();
+    sequence_forward();
+    sequence_hold_r5();
+    sequence_merge_drain();
+    sequence_direct_read();
+    sequence_direct_entry();
+    sequence_miss_behind_store();
+    sequence_flush_behind_store();
+    sequence_lone_flush();
+    sequence_hold_r5_four();
+    sequence_r5_pin_four();
     add_no_lookup(OP_FLUSH, make_line(0, 0));
     run_all("final flush");
 
