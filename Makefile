@@ -9,6 +9,7 @@ RTL = $(shell python3 scripts/design_files.py rtl)
 include tools/sim.mk
 include tools/flow.mk
 include tools/scan.mk
+include tools/route.mk
 
 # Content keys
 # A stage depends on its key, which is rewritten only when the content of the stage's inputs changes.
@@ -24,8 +25,12 @@ $(PLATFORM_DIR).sha256: build/keys/platform.key
 build/keys/synth.key: $(PLATFORM_DIR).sha256 FORCE
 	@$(KEY) $@ tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(PLATFORM_DIR).sha256
 
+# Scripts that only stages after placement read
+AFTER_PLACE_SCRIPTS = flow/scan_netlist.tcl flow/layout_image.tcl flow/cts.tcl flow/cts_finish.tcl flow/final.tcl \
+	flow/report_final.tcl
+
 build/keys/place.key: $(SYNTH_NETLIST) FORCE
-	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(filter-out flow/scan_netlist.tcl flow/layout_image.tcl,$(wildcard flow/*.tcl)) constraints/func.sdc constraints/scan_shift.sdc
+	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(filter-out $(AFTER_PLACE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/scan_shift.sdc
 
 # Quick checks, run by CI
 .PHONY: test lint
@@ -63,6 +68,12 @@ doc/layout_placed.png: $(FLOW_WORK)/place.done
 # Flow through global placement, as CI runs it
 .PHONY: ci-flow
 ci-flow: check-vt check-memory-map place check-floorplan eqcheck-place early
+
+# Whole build and sign-off, outside CI
+.PHONY: signoff
+signoff: final check-vt check-memory-map reset-x
+	$(MAKE) scan-shift SCAN_DEF=$(FLOW_WORK)/results/asap7/mslsu/base/6_final.def SCAN_DIR=build/sim/scan_final
+	signoff run signoff/mslsu.toml --out build/signoff/full
 
 # Protocol models, outside CI
 .PHONY: model

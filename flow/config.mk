@@ -71,6 +71,8 @@ export REMOVE_ABC_BUFFERS = 1
 # Scan flops, macros and taps
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
+# The row grid leaves the SRAM pins off the M4 tracks; each macro moves by at most half a pitch to reach them.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)macro_tracks.tcl
 export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
 
 # Power grid
@@ -93,3 +95,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 # Detailed placement and reports
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)report_placement.tcl
+
+# Clock tree, routing and GDS
+include $(FLOW_DIR)route.mk

@@ -10,6 +10,11 @@ proc plain {name} {
     string map {\\ {}} $name
 }
 
+# New nets and buffers get names without brackets, which the parasitics file would read as bus bits
+proc flat {name} {
+    string map {\\ {} [ _ ] _} $name
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
@@ -269,9 +274,9 @@ proc output_buffer {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     $bterm disconnect
     remove_unloaded_tie $net
-    set net [odb::dbNet_create [ord::get_db_block] "${port}_scan"]
+    set net [odb::dbNet_create [ord::get_db_block] "[flat $port]_scan"]
     $bterm connect $net
-    set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master "${port}_buffer"]
+    set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master "[flat $port]_buffer"]
     [$buffer findITerm Y] connect $net
     return [$buffer findITerm A]
 }
@@ -288,7 +293,7 @@ dict for {index chain} $chains {
         set output [$inst findITerm QN]
         set source [$output getNet]
         if {$source eq "NULL"} {
-            set source [odb::dbNet_create $block "[plain [$inst getName]]_scan"]
+            set source [odb::dbNet_create $block "[flat [$inst getName]]_scan"]
             $output connect $source
         }
     }

@@ -12,7 +12,14 @@ run                          date       commit       stage reached      WNS     
 placement-1                  2026-12-20 6a7879c      detailed placement -65.2 / -106.2  not recorded    not checked not read  not routed 15,277 um2 99,351
 placement-2, start           2026-12-20 8ea1974      detailed placement -32.0 / -59.8   -845.2 / -126.1 not checked 0.100     not routed 15,345 um2 99,771
 placement-2                  2026-12-20 ef74093      detailed placement -14.6 / +75.9   -14.6 / 0       not checked 0.098     not routed 15,568 um2 100,500
+route-1, tree                2026-12-20 ef74093      clock tree, repair +7.3 / +42.2    0 / 0           +10.0       -         not routed 25,721 um2 -
+route-1                      2026-12-20 ef74093      detailed route (1) -198.3 (both)   -74,270 (both)  -29.2       883,434   876,508    17,293 um2 116,922
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
 misses of the first two rows are scan ports only; the worst functional fabric paths had +178.5 and +222.5 ps.
+
+The route-1 rows are the placement-2 scripts with the route settings and the macro track hook; the tree row's
+area is the flow's design area with taps and macros, and its slacks are on estimated wires after repair. The
+detailed route ran one pass on a congested global route, and its figures are the sign-off run's on that
+unfinished layout (``runs/route-1.rst``).

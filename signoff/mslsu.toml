@@ -2,7 +2,9 @@ include = "signoff/mslsu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/mslsu.v"
+synth = "build/final/mslsu_synth.v"
+def = "build/final/mslsu.def"
+gds = "build/final/mslsu.gds"
 
 # Modes
 [[mode]]

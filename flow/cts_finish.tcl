@@ -1,0 +1,97 @@
+# SRAM clock pins on the register tree, then constraints and repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock port behind a net, through the tree's buffers and inverters, or "" behind a clock gate
+proc ungated_port {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+# Register clock pins on ungated leaves, by clock
+array unset ::leaf_port
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists ::leaf_port($name)]} {
+        set ::leaf_port($name) [ungated_port $net]
+    }
+    if {$::leaf_port($name) ne ""} {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        dict lappend leaves $::leaf_port($name) [list $x $y $net]
+    }
+}
+
+# Each SRAM clock pin joins the leaf of the nearest register on its clock.
+foreach entry $::sram_clock_pins {
+    lassign $entry iterm port
+    set box [[$iterm getInst] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+        set pin_x $x
+        set pin_y $y
+    }
+    set best ""
+    set shortest 0
+    foreach leaf [dict get $leaves $port] {
+        lassign $leaf x y net
+        set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $length < $shortest} {
+            set best $net
+            set shortest $length
+        }
+    }
+    $iterm connect $best
+    puts [format "cts_finish: %s/%s on %s, %.1f um from its nearest register" \
+        [string map {\\ {}} [[$iterm getInst] getName]] [[$iterm getMTerm] getName] [$best getName] \
+        [expr {double($shortest) / $dbu}]]
+}
+estimate_parasitics -placement
+
+# Scan enable tree
+set enable [[$block findBTerm scan_en] getNet]
+puts "cts_finish: scan_en drives [llength [$enable getITerms]] pins at the port"
+
+source [file join [file dirname [info script]] post_cts.tcl]
+
+# Tree and slack after repair
+set reports $::env(REPORTS_DIR)
+report_clock_skew -setup -digits 1 > $reports/4_clock_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/4_clock_skew.rpt
+report_tns -digits 1 > $reports/4_slack.rpt
+report_worst_slack -max -digits 1 >> $reports/4_slack.rpt
+report_tns -min -digits 1 >> $reports/4_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/4_slack.rpt
+foreach corner {slow fast} {
+    foreach side {max min} {
+        report_checks -path_delay $side -corner $corner -group_path_count 1 -format end -digits 1 \
+            > $reports/4_${side}_$corner.rpt
+    }
+}

@@ -1,0 +1,42 @@
+# mslsu clock tree, routing and final settings, included by config.mk after the placement settings
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# A tree of BUFx12 in LVT, the flavour of the flops. Each leaf drives up to 30 registers within 40 um.
+# CTS_TOOL_ARGS adds the router's own options, from the make include of the tools.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
+
+# SRAM clock pins come off the clock before the tree and hang on its register leaves after it.
+export PRE_CTS_TCL = $(FLOW_DIR)cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
+
+# Timing repair
+# Setup and hold are repaired after the tree and at global route, at the slow and the fast corner. The hold
+# margin covers the difference between the estimated wires and the extracted ones.
+export HOLD_SLACK_MARGIN = 10
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Signals stay on M2 to M7 (config.mk), under the M8 and M9 straps. Global routing stops with an error where
+# overflow is left, so detailed routing starts only from a clean global route.
+
+# ==============================================================================
+# GDS and final report
+# ==============================================================================
+
+# The SRAMs have LEF views only, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+
+# M8 and M9 have no resistance in the platform's values, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final.tcl
+
+# Routed timing, each corner with its own reading of the SPEF
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)report_final.tcl
