@@ -1,0 +1,55 @@
+# Clock tree, routing and GDS commands, included by the top Makefile after flow.mk
+
+# Each stage runs the open flow's Makefile in FLOW_WORK from the stage before it, when the content of that
+# stage's result or of its own scripts has changed. The keys live in the work folder, since they follow its
+# results.
+LAYOUT_CONFIG ?= $(abspath flow/config.mk)
+ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/mslsu/base
+ROUTE_KEYS = $(FLOW_WORK)/keys
+# The flow's Makefile would otherwise take the copied netlist for a missing synthesis and start again from it.
+ROUTE_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+	$(foreach file,1_2_yosys.v 1_2_yosys.sdc,-o $(abspath $(ROUTE_RESULTS))/$(file))
+
+# The tree builder trades skew for data slack unless -max_skew bounds it. 40 ps keeps the port registers of
+# either clock within the 5% of their mean arrival that sign-off allows.
+CTS_TOOL_ARGS = -max_skew 40
+
+.PHONY: cts route final
+cts: $(FLOW_WORK)/cts.done
+route: $(FLOW_WORK)/route.done
+final: $(FLOW_WORK)/final.done
+
+$(ROUTE_KEYS)/cts.key: $(FLOW_WORK)/place.done FORCE
+	@$(KEY) $@ $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts.tcl flow/cts_finish.tcl flow/post_cts.tcl \
+	  constraints/func.sdc
+
+$(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key
+	rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* $(FLOW_WORK)/route.done $(FLOW_WORK)/final.done
+	$(ROUTE_LAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" cts
+	touch $@
+
+# Global routing stops with an error where overflow is left, so detailed routing never starts on a congested
+# global route.
+$(ROUTE_KEYS)/route.key: $(FLOW_WORK)/cts.done FORCE
+	@$(KEY) $@ $(ROUTE_RESULTS)/4_cts.odb flow/route.mk
+
+$(FLOW_WORK)/route.done: $(ROUTE_KEYS)/route.key
+	rm -f $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* $(FLOW_WORK)/final.done
+	$(ROUTE_LAYOUT) grt
+	grep -E 'GRT-0096|Final congestion|Total overflow' $(FLOW_WORK)/logs/asap7/mslsu/base/5_1_grt.log | tail -3 || true
+	$(ROUTE_LAYOUT) route
+	touch $@
+
+# The routed DEF, the GDS and the netlist that they came from are copied to build/final, where sign-off reads
+# them, whichever work folder they came from.
+$(ROUTE_KEYS)/final.key: $(FLOW_WORK)/route.done FORCE
+	@$(KEY) $@ $(ROUTE_RESULTS)/5_route.odb flow/route.mk flow/final.tcl flow/report_final.tcl
+
+$(FLOW_WORK)/final.done: $(ROUTE_KEYS)/final.key
+	rm -f $(ROUTE_RESULTS)/6_*
+	$(ROUTE_LAYOUT) final
+	mkdir -p build/final
+	cp $(ROUTE_RESULTS)/1_2_yosys.v build/final/mslsu_synth.v
+	cp $(ROUTE_RESULTS)/6_final.def build/final/mslsu.def
+	cp $(ROUTE_RESULTS)/6_final.gds build/final/mslsu.gds
+	touch $@
