@@ -25,6 +25,7 @@ MACROS = [
     (r"u_back_end\.u_store_queue\..*", "fakeregfile_64x64", "N"),
     (r"u_back_end\.u_reorder_buffer\..*", "fakeregfile_64x64", "FN"),
 ]
+TRACK_MOVE_UM = 0.024
 MACRO_COUNT = 14
 
 # Pin sides and layers
@@ -199,10 +200,13 @@ def main():
                     if row[1] < keep_out[3] and row[1] + row_height > keep_out[1]
                     and row[0] < keep_out[2] and row[0] + row[2] * row[3] > keep_out[0]]
         check.expect(not crossing, f"{name} keep-out free of rows ({len(crossing)} rows cross it)")
+        # Macros move by at most half an M4 pitch onto the routing tracks after the strips are drawn
+        slack = round(TRACK_MOVE_UM * units)
         pin_edge = x if orientation == "N" else x + macro_width
         beside = [box for box in strips
-                  if box[1] <= y and box[3] >= y + macro_height
-                  and (box[2] == pin_edge - halo[0] if orientation == "N" else box[0] == pin_edge + halo[2])]
+                  if box[1] <= y + slack and box[3] >= y + macro_height - slack
+                  and (abs(box[2] - (pin_edge - halo[0])) <= slack if orientation == "N"
+                       else abs(box[0] - (pin_edge + halo[2])) <= slack)]
         check.expect(bool(beside), f"{name} had a half-density strip for hold buffers at its pin edge")
 
     # Pins
