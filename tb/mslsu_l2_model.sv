@@ -28,7 +28,14 @@ module mslsu_l2_model
     line_t data;
   } pending_t;
 
+  typedef struct {
+    logic write;
+    logic [1:0] id;
+    longint unsigned line;
+  } request_record_t;
+
   pending_t pending [$];
+  request_record_t requests [$];
   pending_t current;
   random_source rng;
   bit presenting = 0;
@@ -63,6 +70,7 @@ module mslsu_l2_model
     if (presenting && current.epoch < core_resets)
       fail("L2 request issued before the responses of transactions from before the core reset");
     transfers++;
+    requests.push_back('{req_write, req_id, longint'(req_addr)});
     entry.epoch = core_resets;
     entry.id = req_id;
     entry.write = req_write;
@@ -113,7 +121,7 @@ module mslsu_l2_model
       if (pending[i].due <= fabric_cycle && !older)
         eligible.push_back(i);
     end
-    if (eligible.size() == 0 || rng.chance(l2_gap_percent))
+    if (eligible.size() == 0 || l2_hold || rng.chance(l2_gap_percent))
       return;
     pick = eligible[rng.range(0, eligible.size() - 1)];
     current = pending[pick];

@@ -389,6 +389,7 @@ module mslsu_tb;
     if (message != "")
       fail($sformatf("rf_rsp of beat %0d (cycle %0d): %s", e.beat, core_cycle, message));
     if (e.op == OP_FLUSH) begin
+      flushes_answered++;
       message = model.check_flush_done(e.beat);
       if (message != "")
         fail(message);
@@ -1025,6 +1026,389 @@ module mslsu_tb;
     flush_and_compare();
   endtask
 
+  // Directed sequences
+  // Each store writes one lane to a sample of its tile that no store has written yet, pixel by
+  // pixel, so every store changes its line. A load reads up to eight of the tile's latest samples.
+  surface_t directed;
+  int directed_desc;
+  int written_count [int];
+  int sequence_tiles [$];
+  int sequence_offsets [$];
+  int sequence_cycle;
+  longint sequence_first;
+  int tile_cursor [2];
+  int flushes_answered = 0;
+
+  function automatic int tile_x_of(int tile);
+    return tile % surface_tiles_x(directed);
+  endfunction
+
+  function automatic int tile_y_of(int tile);
+    return tile / surface_tiles_x(directed);
+  endfunction
+
+  // Next tile of a bank, in turn over the surface
+  function automatic int bank_tile(int bank);
+    int count;
+    int tile;
+    count = surface_tiles_x(directed) * surface_tiles_y(directed);
+    do begin
+      tile = tile_cursor[bank] % count;
+      tile_cursor[bank]++;
+    end while (surface_bank(directed, tile_x_of(tile), tile_y_of(tile), 0) != bank);
+    return tile;
+  endfunction
+
+  function automatic request_beat_t directed_store(int tile);
+    request_beat_t b;
+    int count;
+    count = written_count.exists(tile) ? written_count[tile] : 0;
+    if (count >= 64)
+      fail($sformatf("directed tile %0d has no unwritten sample left", tile));
+    written_count[tile] = count + 1;
+    b = empty_beat(OP_STORE, directed_desc, next_tag());
+    set_tile_lane(b, rng.range(0, LANES - 1), tile_x_of(tile), tile_y_of(tile), 0, (count / 8) % 8,
+                  count % 8);
+    return b;
+  endfunction
+
+  function automatic request_beat_t directed_load(int tile, int newest);
+    request_beat_t b;
+    int count;
+    b = empty_beat(OP_LOAD, directed_desc, next_tag());
+    count = newest;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (count > 0) begin
+        count--;
+        set_tile_lane(b, lane, tile_x_of(tile), tile_y_of(tile), 0, count / 8, count % 8);
+      end else begin
+        set_tile_lane(b, lane, tile_x_of(tile), tile_y_of(tile), 0, rng.range(0, 7),
+                      rng.range(0, 7));
+      end
+    end
+    return b;
+  endfunction
+
+  // Beats go out at fixed cycles counted from the first beat of the sequence
+  task automatic sequence_start();
+    wait_idle();
+    core_steps(8);
+    sequence_first = model.next_beat;
+    sequence_cycle = -1;
+    sequence_offsets.delete();
+    sequence_tiles.delete();
+  endtask
+
+  task automatic sequence_send(request_beat_t b, int cycle);
+    int gap;
+    gap = (sequence_cycle < 0) ? 0 : cycle - sequence_cycle - 1;
+    if (b.op == OP_STORE)
+      send_store(b, 1, 2, gap);
+    else
+      send(b, gap);
+    sequence_offsets.push_back(cycle);
+    sequence_cycle = cycle;
+  endtask
+
+  task automatic store_at(int tile, int cycle);
+    bit listed;
+    sequence_send(directed_store(tile), cycle);
+    listed = 0;
+    foreach (sequence_tiles[i])
+      listed |= sequence_tiles[i] == tile;
+    if (!listed)
+      sequence_tiles.push_back(tile);
+  endtask
+
+  task automatic load_at(int tile, int cycle);
+    sequence_send(directed_load(tile, written_count.exists(tile) ? written_count[tile] : 0), cycle);
+  endtask
+
+  task automatic flush_at(int cycle);
+    sequence_send(empty_beat(OP_FLUSH, 0, next_tag()), cycle);
+  endtask
+
+  // From eight cycles after the last beat, every sample written so far in each stored tile is read
+  // back, then the beats must have been taken at their planned cycles
+  task automatic sequence_end(string name, bit exact);
+    int count;
+    int gap;
+    gap = 8;
+    foreach (sequence_tiles[i]) begin
+      count = written_count[sequence_tiles[i]];
+      for (int newest = count; newest > 0; newest -= LANES) begin
+        send(directed_load(sequence_tiles[i], newest), gap);
+        gap = 0;
+      end
+    end
+    wait_idle();
+    if (exact)
+      foreach (sequence_offsets[i])
+        if (accept_cycle[sequence_first + i] - accept_cycle[sequence_first]
+            != longint'(sequence_offsets[i] - sequence_offsets[0]))
+          fail($sformatf("%s: beat %0d taken %0d cycles after the first, planned %0d", name, i,
+                         accept_cycle[sequence_first + i] - accept_cycle[sequence_first],
+                         sequence_offsets[i] - sequence_offsets[0]));
+    $display("SUMMARY sequence %s: %0d beats from cycle %0d", name, sequence_offsets.size(),
+             accept_cycle[sequence_first]);
+  endtask
+
+  // Every line the model knows must be in the L2 at once, as after a flush response
+  function automatic void compare_l2_now(string name);
+    line_t value;
+    foreach (model.versions[line]) begin
+      if (model.unknown.exists(line))
+        continue;
+      if (l2_memory.exists(line))
+        value = l2_memory[line];
+      else
+        value = memory_image::initial_line(line);
+      if (value !== model.lines[line])
+        fail($sformatf("%s: L2 line 0x%0h differs from the model at the flush response (cycle %0d)",
+                       name, line, core_cycle));
+    end
+  endfunction
+
+  task automatic wait_flush_response(string name);
+    int answered;
+    int waited;
+    answered = flushes_answered;
+    waited = 0;
+    while (flushes_answered == answered) begin
+      core_step();
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("%s: no flush response", name));
+        end_run();
+      end
+    end
+  endtask
+
+  // Sequences of the pipeline model's counterexamples, and the write-buffer hold, bypass, drain and
+  // replay cases, on resident tiles. A and B are in bank 0, D in bank 1, T0 to T4 in bank 0 and T5
+  // in bank 1.
+  task automatic pipeline_sequences(int desc, surface_t resident, surface_t absent, int absent_desc);
+    int a;
+    int b;
+    int d;
+    int t [6];
+    int h [8];
+    int n [3];
+    int absent_cursor;
+    int z;
+
+    directed = resident;
+    directed_desc = desc;
+    add_surface_image(resident, memory_image::CLEARED);
+    add_surface_image(absent, memory_image::SPARSE);
+    configure(desc, resident);
+    configure(absent_desc, absent);
+    warm_lines(desc);
+
+    // Hold rule: rewriting stores over eight bank-0 lines, back to back and at one every two cycles
+    for (int gap = 0; gap < 2; gap++) begin
+      sequence_start();
+      for (int k = 0; k < 8; k++)
+        h[k] = bank_tile(0);
+      for (int i = 0; i < 24; i++)
+        store_at(h[i % 8], i * (gap + 1));
+      sequence_end(gap == 0 ? "hold rule, stores back to back" : "hold rule, a store every two cycles",
+                   0);
+    end
+
+    // Drain skips pinned entries (model sequence 1)
+    sequence_start();
+    a = bank_tile(0);
+    for (int i = 0; i < 4; i++)
+      store_at(a, i);
+    store_at(a, 7);
+    sequence_end("sequence 1, drain skips pinned entries", 1);
+
+    // No drain of a matched entry, with the other bank idle and then busy
+    for (int busy = 0; busy < 2; busy++) begin
+      sequence_start();
+      a = bank_tile(0);
+      d = bank_tile(1);
+      store_at(a, 0);
+      if (busy) begin
+        store_at(d, 1);
+        store_at(d, 2);
+      end
+      store_at(a, 3);
+      sequence_end(busy ? "matched entry kept, bank 1 busy" : "matched entry kept", 1);
+    end
+
+    // The R5 pin (model sequence 2) and the R5 term of the hold (model sequence 6)
+    sequence_start();
+    a = bank_tile(0);
+    b = bank_tile(0);
+    d = bank_tile(1);
+    store_at(d, 0);
+    store_at(a, 2);
+    store_at(d, 3);
+    store_at(b, 4);
+    load_at(a, 5);
+    store_at(d, 6);
+    store_at(b, 7);
+    sequence_end("sequence 2, R5 pin", 0);
+
+    sequence_start();
+    a = bank_tile(0);
+    b = bank_tile(0);
+    d = bank_tile(1);
+    store_at(d, 0);
+    store_at(a, 1);
+    store_at(b, 2);
+    store_at(d, 3);
+    load_at(a, 4);
+    store_at(b, 5);
+    sequence_end("sequence 6, R5 term of the hold", 0);
+
+    // D4 takes W (3), W ahead of the buffer (4), R5 forward (5), direct write rules (8, 9)
+    sequence_start();
+    a = bank_tile(0);
+    store_at(a, 0);
+    load_at(a, 2);
+    sequence_end("sequence 3, D4 takes W", 1);
+
+    sequence_start();
+    a = bank_tile(0);
+    store_at(a, 0);
+    store_at(a, 1);
+    load_at(a, 3);
+    sequence_end("sequences 4 and 9, W ahead of the buffer, merge before direct write", 1);
+
+    sequence_start();
+    a = bank_tile(0);
+    store_at(a, 0);
+    load_at(a, 1);
+    sequence_end("sequence 5, R5 forward", 1);
+
+    sequence_start();
+    a = bank_tile(0);
+    store_at(a, 0);
+    load_at(a, 3);
+    sequence_end("sequence 8, no direct write to a bank T3 reads", 1);
+
+    // Merged entry stays valid (7), and an entry rewritten while it drains
+    sequence_start();
+    a = bank_tile(0);
+    b = bank_tile(0);
+    store_at(a, 0);
+    store_at(a, 1);
+    load_at(b, 3);
+    sequence_end("sequence 7, merged entry stays valid", 1);
+
+    sequence_start();
+    a = bank_tile(0);
+    store_at(a, 0);
+    load_at(a, 1);
+    store_at(a, 2);
+    load_at(a, 3);
+    load_at(a, 10);
+    sequence_end("entry rewritten while it drains", 1);
+
+    // Both bypasses: a load of the stored sample and a store of the next, 1 to 5 cycles behind
+    for (int distance = 1; distance <= 5; distance++) begin
+      sequence_start();
+      a = bank_tile(0);
+      store_at(a, 0);
+      load_at(a, distance);
+      sequence_end($sformatf("load %0d cycles behind a store", distance), 1);
+      sequence_start();
+      a = bank_tile(distance % 2);
+      store_at(a, 0);
+      store_at(a, distance);
+      sequence_end($sformatf("store %0d cycles behind a store", distance), 1);
+    end
+
+    // The R5 term of the hold (14) and the R5 pin (15) at four entries
+    sequence_start();
+    for (int k = 0; k < 5; k++)
+      t[k] = bank_tile(0);
+    t[5] = bank_tile(1);
+    store_at(t[1], 0);
+    store_at(t[2], 1);
+    store_at(t[3], 2);
+    store_at(t[0], 3);
+    store_at(t[4], 4);
+    store_at(t[3], 5);
+    store_at(t[0], 6);
+    store_at(t[4], 7);
+    sequence_end("sequence 14, R5 term of the hold", 0);
+
+    sequence_start();
+    for (int k = 0; k < 5; k++)
+      t[k] = bank_tile(0);
+    t[5] = bank_tile(1);
+    store_at(t[4], 0);
+    store_at(t[2], 1);
+    store_at(t[3], 2);
+    store_at(t[0], 3);
+    store_at(t[0], 4);
+    store_at(t[5], 5);
+    store_at(t[4], 6);
+    store_at(t[3], 7);
+    store_at(t[5], 8);
+    load_at(t[4], 9);
+    store_at(t[3], 10);
+    sequence_end("sequence 15, R5 pin", 0);
+
+    // Misses: banks free while the handler waits (10), three replay entries (12)
+    absent_cursor = 0;
+    sequence_start();
+    a = bank_tile(0);
+    store_at(a, 0);
+    do
+      absent_cursor++;
+    while (surface_bank(absent, absent_cursor % surface_tiles_x(absent),
+                         absent_cursor / surface_tiles_x(absent), 0) != 0);
+    sequence_send(absent_load(absent_desc, absent, absent_cursor), 1);
+    sequence_end("sequence 10, banks free while the handler waits", 1);
+
+    sequence_start();
+    for (int k = 0; k < 3; k++) begin
+      absent_cursor++;
+      sequence_send(absent_load(absent_desc, absent, absent_cursor), k);
+    end
+    sequence_end("sequence 12, three replay entries", 1);
+
+    // Flushes, each followed by loads that miss: the handler waits for D4 and R5 (11), the flush
+    // waits for older beats and leaves their lines in the L2, and retirement before replay (13)
+    z = 0;
+    if (surface_line(resident, 0, 0, 0) % 128 != 0)
+      fail("the directed surface does not start at set 0");
+    sequence_start();
+    store_at(z, 0);
+    flush_at(1);
+    wait_flush_response("sequence 11, flush behind a store");
+    compare_l2_now("sequence 11, flush behind a store");
+    sequence_end("sequence 11, flush behind a store", 1);
+    warm_lines(desc);
+
+    sequence_start();
+    a = bank_tile(1);
+    store_at(a, 0);
+    flush_at(1);
+    wait_flush_response("flush waits for older beats");
+    compare_l2_now("flush waits for older beats");
+    load_at(a, 2);
+    sequence_end("flush waits for older beats", 0);
+    warm_lines(desc);
+
+    sequence_start();
+    a = bank_tile(0);
+    flush_at(0);
+    load_at(a, 1);
+    sequence_end("sequence 13, retirement before replay", 1);
+    warm_lines(desc);
+  endtask
+
+  function automatic request_beat_t absent_load(int desc, surface_t absent, int tile);
+    return tile_beat(OP_LOAD, desc, tile % surface_tiles_x(absent), tile / surface_tiles_x(absent),
+                     0);
+  endfunction
+
   // Rewriting stores: one bank at a beat every two cycles, footprints at a beat a cycle
   task automatic run_rewrite_rate();
     surface_t s;
@@ -1113,6 +1497,11 @@ module mslsu_tb;
       else
         send(b, rng.chance(30) ? 1 : 0);
     end
+
+    // Directed sequences on a second cleared surface, with misses on a third
+    pipeline_sequences(1, make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h2080, 35'h5_8000, 32'h0),
+                       make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h2100, 35'h6_0000, 32'h3F80_0000),
+                       2);
     flush_and_compare();
   endtask
 
@@ -1673,6 +2062,8 @@ module mslsu_tb;
     surface_t p;
     surface_t q;
     surface_t r;
+    surface_t u;
+    surface_t v;
     request_beat_t b;
 
     p = make_surface(FMT_R32, 2, 2, 32, 16, 1, 35'h9000, 35'h14_0000, 32'h4000_0000);
@@ -1737,6 +2128,15 @@ module mslsu_tb;
     q.data_base = 35'h18_0000;
     add_surface_image(q, memory_image::SHARED);
     core_reset_in_store(q);
+
+    // Model sequences 16 and 17 on surfaces of random content
+    u = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h9400, 35'h19_0000, 32'h3F00_0000);
+    v = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h9480, 35'h1A_0000, 32'hBF00_0000);
+    add_surface_image(u, memory_image::SPARSE);
+    add_surface_image(v, memory_image::ANY_CODE);
+    core_reset_with_fill("sequence 16, core reset with a fill held", u, u, 0, 1);
+    core_reset_with_fill("sequence 16, core reset with nothing outstanding", u, u, 2, 0);
+    core_reset_with_fill("sequence 17, old and new fills to different lines", u, v, 1, 1);
     flush_and_compare();
   endtask
 
@@ -1811,6 +2211,148 @@ module mslsu_tb;
   endtask
 
 
+  // Link resets with transactions held at the L2
+  task automatic wait_l2_holding(string name, int fills, int write_backs);
+    int waited;
+    waited = 0;
+    while (l2.waiting(0) < fills || l2.waiting(1) < write_backs) begin
+      fabric_step();
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: the L2 never held %0d fills and %0d write-backs", name, fills,
+                       write_backs));
+        end_run();
+      end
+    end
+  endtask
+
+  // A core reset with a fill held at the L2, or with nothing outstanding, then a load that misses
+  // as soon as its descriptor is written again. The old fill is answered 40 fabric cycles after
+  // the release, and the L2 model fails any new request that it takes before that answer.
+  task automatic core_reset_with_fill(string name, surface_t old_surface, surface_t new_surface,
+                                      int new_tile_x, bit hold);
+    longint release_cycle;
+    longint answer_cycle;
+    longint first_beat;
+    int requests_before;
+
+    wait_idle();
+    wait_fabric_quiet();
+    configure(3, old_surface);
+    wait_idle();
+    if (hold) begin
+      l2_hold = 1;
+      send(tile_beat(OP_LOAD, 3, 0, 0, 0));
+      wait_l2_holding(name, 1, 0);
+    end
+    core_step();
+    #(core_period * 0.07);
+    rst_core_n = 1'b0;
+    core_resets++;
+    core_step();
+    queue.delete();
+    presenting = 0;
+    model.reset_core();
+    model.load_memory(l1_memory);
+    model.mark_lost_lines(l2_memory);
+    qualify.delete();
+    instruction_of.delete();
+    stores_in_flight = 0;
+    for (int d = 0; d < DESCRIPTORS; d++)
+      surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
+
+    // The descriptor and the load are offered all through the reset
+    first_beat = model.next_beat;
+    configure(3, new_surface);
+    send(tile_beat(OP_LOAD, 3, new_tile_x, 0, 0));
+    core_steps(4);
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b1;
+    release_cycle = core_cycle;
+    requests_before = l2.transfers;
+    if (hold) begin
+      repeat (40)
+        fabric_step();
+      if (l2.transfers != requests_before)
+        fail($sformatf("%s: the L2 took a new request while the old fill was held", name));
+      answer_cycle = core_cycle;
+      l2_hold = 0;
+    end
+    wait_idle();
+    if (l2.transfers == requests_before)
+      fail($sformatf("%s: the load after the release made no fill", name));
+    $display("SUMMARY sequence %s: load taken %0d cycles after the release, old fill answered after %0d",
+             name, accept_cycle[first_beat + 2] - release_cycle,
+             hold ? answer_cycle - release_cycle : 0);
+  endtask
+
+  // A fabric reset while the L2 holds transactions. Every one of them must be sent again after
+  // the release, with its id, kind and line, in the original order and ahead of any new one.
+  task automatic fabric_reset_with_held(string name, int first);
+    int held;
+    int waited;
+    held = l2.requests.size() - first;
+    #(fabric_period * 0.1);
+    rst_fabric_n = 1'b0;
+    repeat (8)
+      fabric_step();
+    @(posedge clk_fabric);
+    #(fabric_period * 0.3);
+    rst_fabric_n = 1'b1;
+    l2_hold = 0;
+    waited = 0;
+    while (l2.requests.size() < first + 2 * held && waited < 2000) begin
+      fabric_step();
+      waited++;
+    end
+    if (l2.requests.size() < first + 2 * held)
+      fail($sformatf("%s: %0d of %0d held L2 requests were sent again", name,
+                     l2.requests.size() - first - held, held));
+    else
+      for (int i = 0; i < held; i++)
+        if (l2.requests[first + held + i].write !== l2.requests[first + i].write
+            || l2.requests[first + held + i].id !== l2.requests[first + i].id
+            || l2.requests[first + held + i].line != l2.requests[first + i].line)
+          fail($sformatf("%s: request %0d after the release is write %0d id %0d line 0x%0h, expected write %0d id %0d line 0x%0h",
+                         name, i, l2.requests[first + held + i].write, l2.requests[first + held + i].id,
+                         l2.requests[first + held + i].line, l2.requests[first + i].write,
+                         l2.requests[first + i].id, l2.requests[first + i].line));
+    $display("SUMMARY sequence %s: %0d held L2 requests sent again", name, held);
+  endtask
+
+  // A dirty victim and the fill of the missing line, both held (model sequence 18), then a flush
+  // whose write-backs are held
+  task automatic fabric_reset_sequences();
+    int first;
+    wait_idle();
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_idle();
+    wait_fabric_quiet();
+    for (int d = 0; d < 4; d++)
+      send_store(tile_beat(OP_STORE, d, 0, 0, 0), channels_of(d), 0);
+    wait_idle();
+    wait_fabric_quiet();
+    l2_hold = 1;
+    first = l2.requests.size();
+    send(tile_beat(OP_LOAD, 4, 0, 0, 0));
+    wait_l2_holding("sequence 18, write-back and fill held", 1, 1);
+    fabric_reset_with_held("sequence 18, write-back and fill held", first);
+    wait_idle();
+
+    dirty_traffic(30);
+    wait_idle();
+    wait_fabric_quiet();
+    l2_hold = 1;
+    first = l2.requests.size();
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_l2_holding("fabric reset in a flush", 0, 2);
+    fabric_reset_with_held("fabric reset in a flush", first);
+    wait_flush_response("fabric reset in a flush");
+    compare_l2_now("fabric reset in a flush");
+    wait_idle();
+  endtask
+
   task automatic run_fabric_reset();
     surface_t s;
     for (int d = 0; d < 6; d++) begin
@@ -1831,6 +2373,7 @@ module mslsu_tb;
     send(empty_beat(OP_FLUSH, 0, next_tag()));
     fabric_reset_event(2);
     dirty_traffic(40);
+    fabric_reset_sequences();
     flush_and_compare();
   endtask
 

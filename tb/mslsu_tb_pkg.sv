@@ -77,6 +77,9 @@ package mslsu_tb_pkg;
   int l2_delay_max = 4;
   int l2_gap_percent = 0;
 
+  // Directed cases keep transactions waiting at the L2 until this falls
+  bit l2_hold = 0;
+
   // A late L1 response can hold the front end through its credits
   int l1_prompt_cycles = 24;
   bit l1_late = 0;
