@@ -67,7 +67,7 @@ doc/layout_placed.png: $(FLOW_WORK)/place.done
 
 # Flow through global placement, as CI runs it
 .PHONY: ci-flow
-ci-flow: check-vt check-memory-map place check-floorplan eqcheck-place early
+ci-flow: check-vt check-memory-map place check-floorplan equiv-place early
 
 # Whole build and sign-off, outside CI
 .PHONY: signoff
