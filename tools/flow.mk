@@ -36,8 +36,8 @@ EQ_LIB_DIR = $(shell realpath -m $(PLATFORM_DIR))/lib/NLDM
 EQ_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
 
-.PHONY: eqcheck-synth
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mslsu $(addprefix --lib ,$(EQ_LIBS)) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt \
 		$(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
@@ -93,8 +93,8 @@ $(FLOW_WORK)/place.done: build/keys/place.key
 EQ_PLACE_DIR = $(shell realpath -m $(FLOW_WORK))/eqcheck
 EQ_PLACED = $(FLOW_WORK)/results/asap7/mslsu/base
 
-.PHONY: eqcheck-place
-eqcheck-place: $(FLOW_WORK)/place.done
+.PHONY: equiv-place
+equiv-place: $(FLOW_WORK)/place.done
 	rm -rf $(EQ_PLACE_DIR) && mkdir -p $(EQ_PLACE_DIR)/in
 	SCAN_LAYOUT_DEF=$(EQ_PLACED)/3_place.def SCAN_NETLIST=$(EQ_PLACE_DIR)/placed.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	  laypnr -exit flow/scan_netlist.tcl > $(EQ_PLACE_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_PLACE_DIR)/netlist.log; exit 1; }
