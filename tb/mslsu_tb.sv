@@ -1925,6 +1925,18 @@ module mslsu_tb;
 
   // rst_core_n alone in mid-traffic, then a beat in the first cycle after its release. The first
   // reset comes with a request handshake pending, the second with L2 transactions outstanding.
+  // After a core reset the unit forgets everything, and the model takes the memories as they now stand
+  task automatic forget_core_state();
+    queue.delete();
+    presenting = 0;
+    model.reset_core();
+    model.load_memory(l1_memory);
+    model.mark_lost_lines(l2_memory);
+    qualify.delete();
+    instruction_of.delete();
+    stores_in_flight = 0;
+  endtask
+
   task automatic core_reset_event(bit want_l2, surface_t p, surface_t r);
     request_beat_t b;
     bit found;
@@ -1966,15 +1978,7 @@ module mslsu_tb;
     $display("SUMMARY core reset with %s pending, %0d L1 and %0d L2 transactions outstanding",
              pending_name, l1_pending, l2_pending);
 
-    // The unit forgets everything, and the model takes the memories as they now stand
-    queue.delete();
-    presenting = 0;
-    model.reset_core();
-    model.load_memory(l1_memory);
-    model.mark_lost_lines(l2_memory);
-    qualify.delete();
-    instruction_of.delete();
-    stores_in_flight = 0;
+    forget_core_state();
 
     // The first beat reads through the cleared descriptor table, then P and R are set up again
     b = tile_beat(OP_LOAD, 0, 2, 3, 0);
@@ -2034,14 +2038,7 @@ module mslsu_tb;
     core_resets++;
     core_step();
     $display("SUMMARY core reset after three channel beats of a store");
-    queue.delete();
-    presenting = 0;
-    model.reset_core();
-    model.load_memory(l1_memory);
-    model.mark_lost_lines(l2_memory);
-    qualify.delete();
-    instruction_of.delete();
-    stores_in_flight = 0;
+    forget_core_state();
     for (int d = 0; d < DESCRIPTORS; d++)
       surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
     core_steps(4);
@@ -2250,14 +2247,7 @@ module mslsu_tb;
     rst_core_n = 1'b0;
     core_resets++;
     core_step();
-    queue.delete();
-    presenting = 0;
-    model.reset_core();
-    model.load_memory(l1_memory);
-    model.mark_lost_lines(l2_memory);
-    qualify.delete();
-    instruction_of.delete();
-    stores_in_flight = 0;
+    forget_core_state();
     for (int d = 0; d < DESCRIPTORS; d++)
       surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
 
