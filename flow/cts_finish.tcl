@@ -79,6 +79,9 @@ estimate_parasitics -placement
 set enable [[$block findBTerm scan_en] getNet]
 puts "cts_finish: scan_en drives [llength [$enable getITerms]] pins at the port"
 
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] post_cts.tcl]
 
 # Tree and slack after repair

@@ -127,7 +127,8 @@ proc serpentine {units along} {
         set position [lindex $unit $across]
         lappend keyed [list $slice [expr {$slice % 2 ? -$position : $position}] $unit]
     }
-    lmap item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}
+    # Position first, then band, so that the stable second sort keeps each band's order
+    lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}
 }
 
 # Pin centres
