@@ -32,6 +32,7 @@ module mslsu_mask_cache
   output logic l2c_req_write,
   output logic [LINE_ADDR_BITS-1:0] l2c_req_addr,
   output logic [LINE_BITS-1:0] l2c_req_data,
+  output logic [7:0] l2c_req_mask,
   input  logic l2c_fill_valid,
   input  logic [LINE_BITS-1:0] l2c_fill_data,
   input  logic l2c_writes_pending
@@ -50,6 +51,7 @@ module mslsu_mask_cache
   logic [SET_BITS-1:0] w_set;
   logic [1:0] w_way;
   logic [LINE_BITS-1:0] w_data;
+  logic [7:0] w_changed;
 
   logic handler_hold_next;
   logic handler_tag_read;
@@ -68,6 +70,7 @@ module mslsu_mask_cache
   logic [WAYS-1:0][TAG_BITS-1:0] maint_tags;
   logic [WAYS-1:0] maint_valid;
   logic [WAYS-1:0] maint_dirty;
+  logic [WAYS-1:0][7:0] maint_dirty_pixels;
   logic [1:0] maint_victim;
 
   // F2
@@ -150,6 +153,7 @@ module mslsu_mask_cache
     .dirty_mark(w_write),
     .dirty_set(w_set),
     .dirty_way(w_way),
+    .dirty_pixels(w_changed),
     .maint_read(handler_tag_read),
     .maint_write(handler_tag_write),
     .maint_set(handler_set),
@@ -159,6 +163,7 @@ module mslsu_mask_cache
     .maint_tags(maint_tags),
     .maint_valid(maint_valid),
     .maint_dirty(maint_dirty),
+    .maint_dirty_pixels(maint_dirty_pixels),
     .maint_victim(maint_victim)
   );
 
@@ -309,7 +314,7 @@ module mslsu_mask_cache
   // The select is registered once per pixel word, so that each copy drives 32 muxes and no wide buffer tree.
   logic [LINE_BITS-1:0] rewrite_in;
   logic [LINE_BITS-1:0] rewrite_out;
-  logic rewrite_changed;
+  logic [7:0] rewrite_changed;
   lane_res_t [LANES-1:0] rewrite_results;
 
   always_comb begin
@@ -325,12 +330,15 @@ module mslsu_mask_cache
     .fragments_log2(r5_fragments_log2),
     .is_store(r5_store),
     .line_out(rewrite_out),
-    .line_changed(rewrite_changed),
+    .pixel_changed(rewrite_changed),
     .results(rewrite_results)
   );
 
   // R5 to A6 and W registers
-  logic w_changed;
+  // W keeps which pixels the store changed, for the per-pixel dirty bits. The allocators give these
+  // beside the new codes, so no compare of the 256-bit line follows the rewrite. Their OR is taken in R5
+  // and registered on its own, which keeps it off the write-buffer and issue-hold paths in W.
+  logic w_line_changed;
   logic w_store;
 
   always_ff @(posedge clk) begin
@@ -349,6 +357,7 @@ module mslsu_mask_cache
     a6_info <= handler_a6_valid ? handler_a6_info : r5_info;
     w_data <= rewrite_out;
     w_changed <= rewrite_changed;
+    w_line_changed <= |rewrite_changed;
     w_store <= r5_store;
     w_line <= r5_line;
     w_way <= r5_way;
@@ -364,7 +373,7 @@ module mslsu_mask_cache
   logic [$clog2(WB_ENTRIES+1)-1:0] wb_count_next;
   logic wb_empty;
 
-  assign w_write = w_valid && w_store && w_changed;
+  assign w_write = w_valid && w_store && w_line_changed;
   assign w_set = line_set(w_line[6:0]);
 
   // The miss handler only uses the banks once the pipe and the write buffer are empty, so it never meets
@@ -481,6 +490,7 @@ module mslsu_mask_cache
     .set_tags(maint_tags),
     .set_valid(maint_valid),
     .set_dirty(maint_dirty),
+    .set_dirty_pixels(maint_dirty_pixels),
     .set_victim(maint_victim),
     .bank_read(handler_bank_read),
     .bank_write(handler_bank_write),
@@ -490,6 +500,7 @@ module mslsu_mask_cache
     .l2c_req_ready(l2c_req_ready),
     .l2c_req_write(l2c_req_write),
     .l2c_req_addr(l2c_req_addr),
+    .l2c_req_mask(l2c_req_mask),
     .l2c_fill_valid(l2c_fill_valid),
     .l2c_writes_pending(l2c_writes_pending),
     .a6_valid(handler_a6_valid),

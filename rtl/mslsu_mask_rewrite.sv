@@ -12,7 +12,7 @@ module mslsu_mask_rewrite
   input  logic [1:0] fragments_log2,
   input  logic is_store,
   output logic [LINE_BITS-1:0] line_out,
-  output logic line_changed,
+  output logic [7:0] pixel_changed,
   output lane_res_t [LANES-1:0] results
 );
 
@@ -53,8 +53,6 @@ module mslsu_mask_rewrite
   end
 
   // Pixel allocators
-  logic [PIXELS-1:0] pixel_changed;
-
   for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_pixel
     mslsu_pixel_alloc allocator (
       .code_in(line_in[pixel*32 +: 32]),
@@ -65,8 +63,6 @@ module mslsu_mask_rewrite
       .changed(pixel_changed[pixel])
     );
   end
-
-  assign line_changed = |pixel_changed;
 
   // Never-written codes as read
   logic [CODES-1:0] code_cleared;

@@ -28,6 +28,7 @@ module mslsu_miss_handler
   input  logic [WAYS-1:0][TAG_BITS-1:0] set_tags,
   input  logic [WAYS-1:0] set_valid,
   input  logic [WAYS-1:0] set_dirty,
+  input  logic [WAYS-1:0][7:0] set_dirty_pixels,
   input  logic [1:0] set_victim,
 
   // Data bank of the set and the line register
@@ -41,6 +42,7 @@ module mslsu_miss_handler
   input  logic l2c_req_ready,
   output logic l2c_req_write,
   output logic [LINE_ADDR_BITS-1:0] l2c_req_addr,
+  output logic [7:0] l2c_req_mask,
   input  logic l2c_fill_valid,
   input  logic l2c_writes_pending,
 
@@ -71,6 +73,7 @@ module mslsu_miss_handler
   logic flush;
   logic [LINE_ADDR_BITS-1:0] miss_line;
   logic [LINE_ADDR_BITS-1:0] victim_line;
+  logic [7:0] victim_mask;
   logic [WAYS-1:0] walk_ways;
   beat_info_t flush_info;
 
@@ -193,6 +196,7 @@ module mslsu_miss_handler
       VICTIM: begin
         way <= set_victim;
         victim_line <= tag_line(set_tags[set_victim], set);
+        victim_mask <= set_dirty_pixels[set_victim];
       end
       WALK_SET: begin
         walk_ways <= set_pending;
@@ -204,6 +208,7 @@ module mslsu_miss_handler
         way <= walk_way;
         walk_ways[walk_way] <= 1'b0;
         victim_line <= tag_line(set_tags[walk_way], set);
+        victim_mask <= set_dirty_pixels[walk_way];
       end
       WRITE_BACK_SEND: begin
         if (l2c_req_ready && flush && !(|walk_ways)) begin
@@ -239,6 +244,7 @@ module mslsu_miss_handler
   assign l2c_req_valid = state == WRITE_BACK_SEND || state == FILL_SEND;
   assign l2c_req_write = state == WRITE_BACK_SEND;
   assign l2c_req_addr = state == WRITE_BACK_SEND ? victim_line : miss_line;
+  assign l2c_req_mask = state == WRITE_BACK_SEND ? victim_mask : '0;
   assign a6_valid = clear_all;
   assign a6_info = flush_info;
 

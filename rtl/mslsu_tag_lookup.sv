@@ -1,6 +1,7 @@
 // Tag macros and line state of the mask cache.
 // The tags of a set are read at the end of F2 and compared in T3 against the valid flops.
-// Valid, dirty and pseudo-LRU bits are flops, so reset and flush clear them in one cycle.
+// Valid, dirty and pseudo-LRU bits are flops, so reset and flush clear them in one cycle. A line keeps one
+// dirty bit per pixel, and a write-back sends only the pixels whose bit is set.
 // The miss handler reads a whole set through the maintenance port and writes one way at a time,
 // taking the other tag of the same macro word from that read.
 module mslsu_tag_lookup
@@ -22,6 +23,7 @@ module mslsu_tag_lookup
   input  logic dirty_mark,
   input  logic [SET_BITS-1:0] dirty_set,
   input  logic [1:0] dirty_way,
+  input  logic [7:0] dirty_pixels,
 
   // Maintenance
   input  logic maint_read,
@@ -33,6 +35,7 @@ module mslsu_tag_lookup
   output logic [WAYS-1:0][TAG_BITS-1:0] maint_tags,
   output logic [WAYS-1:0] maint_valid,
   output logic [WAYS-1:0] maint_dirty,
+  output logic [WAYS-1:0][7:0] maint_dirty_pixels,
   output logic [1:0] maint_victim
 );
 
@@ -40,7 +43,7 @@ module mslsu_tag_lookup
   localparam int FIELD_BITS = 32;
 
   logic [SETS-1:0][WAYS-1:0] valid_bits;
-  logic [SETS-1:0][WAYS-1:0] dirty_bits;
+  logic [SETS-1:0][WAYS-1:0][7:0] dirty_bits;
   logic [SETS-1:0][2:0] lru_bits;
 
   // Tag macros
@@ -91,7 +94,14 @@ module mslsu_tag_lookup
   logic [2:0] victim_lru;
 
   assign maint_valid = valid_bits[maint_set];
-  assign maint_dirty = dirty_bits[maint_set];
+  assign maint_dirty_pixels = dirty_bits[maint_set];
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      maint_dirty[way] = |maint_dirty_pixels[way];
+    end
+  end
+
   assign victim_lru = lru_bits[maint_set];
 
   always_comb begin
@@ -118,10 +128,10 @@ module mslsu_tag_lookup
     end else begin
       if (maint_write) begin
         valid_bits[maint_set][maint_way] <= 1'b1;
-        dirty_bits[maint_set][maint_way] <= 1'b0;
+        dirty_bits[maint_set][maint_way] <= '0;
       end
       if (dirty_mark) begin
-        dirty_bits[dirty_set][dirty_way] <= 1'b1;
+        dirty_bits[dirty_set][dirty_way] <= dirty_bits[dirty_set][dirty_way] | dirty_pixels;
       end
       if (lru_update) begin
         lru_bits[t3_set][0] <= !lru_way[1];

@@ -27,6 +27,7 @@ module mask_cache_tb;
   logic l2c_req_write;
   logic [LINE_ADDR_BITS-1:0] l2c_req_addr;
   logic [LINE_BITS-1:0] l2c_req_data;
+  logic [7:0] l2c_req_mask;
   logic l2c_fill_valid;
   logic [LINE_BITS-1:0] l2c_fill_data;
   logic l2c_writes_pending;
@@ -52,6 +53,7 @@ module mask_cache_tb;
     .l2c_req_write(l2c_req_write),
     .l2c_req_addr(l2c_req_addr),
     .l2c_req_data(l2c_req_data),
+    .l2c_req_mask(l2c_req_mask),
     .l2c_fill_valid(l2c_fill_valid),
     .l2c_fill_data(l2c_fill_data),
     .l2c_writes_pending(l2c_writes_pending)
@@ -168,6 +170,24 @@ module mask_cache_tb;
     return initial_line(line);
   endfunction
 
+  // Pixels that stores changed since the line was filled
+  logic [7:0] dirty_model [line_t];
+
+  function automatic logic [7:0] dirty_of(input line_t line);
+    if (dirty_model.exists(line)) begin
+      return dirty_model[line];
+    end
+    return '0;
+  endfunction
+
+  function automatic logic [7:0] changed_pixels(input data_t old_data, input data_t new_data);
+    logic [7:0] changed;
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      changed[pixel] = old_data[pixel*32 +: 32] != new_data[pixel*32 +: 32];
+    end
+    return changed;
+  endfunction
+
   // Reference rewrite of one line, rule by rule
   function automatic data_t rewrite_line(input data_t old, input lane_req_t [LANES-1:0] lanes, input int samples_log,
                                          input int fragments_log, input bit store);
@@ -263,12 +283,19 @@ module mask_cache_tb;
   int errors = 0;
   bit verbose = 1'b0;
   int checks = 0;
+  int mask_checks = 0;
+  int partial_write_backs = 0;
+  int unchanged_stores = 0;
 
   // Counters
   int fills = 0;
   int write_backs = 0;
   int replays = 0;
   int buffer_hold_cycles = 0;
+  int direct_writes = 0;
+  int buffer_merges = 0;
+  int buffer_entries_taken = 0;
+  int buffer_peak = 0;
   int bank_reads = 0;
   int bank_read_start = 1 << 30;
   int gap_percent = 0;
@@ -376,6 +403,10 @@ module mask_cache_tb;
       seen = arch_line(beat.line);
       after = rewrite_line(seen, beat.lanes, int'(beat.samples_log2), int'(beat.fragments_log2), beat.info.op == OP_STORE);
       arch[beat.line] = after;
+      dirty_model[beat.line] = dirty_of(beat.line) | changed_pixels(seen, after);
+      if (beat.info.op == OP_STORE && after === seen) begin
+        unchanged_stores++;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         expected = lane_result(beat.info.op == OP_STORE ? after : seen, beat.lanes[lane]);
         if (a6_lanes[lane] !== expected) begin
@@ -408,6 +439,9 @@ module mask_cache_tb;
     foreach (arch[line]) begin
       if (l2_line(line) !== arch[line]) begin
         fail($sformatf("line %h not written back by the flush", line));
+      end
+      if (dirty_of(line) != 0) begin
+        fail($sformatf("line %h still has dirty pixels %b after the flush", line, dirty_of(line)));
       end
     end
     checks++;
@@ -445,6 +479,19 @@ module mask_cache_tb;
         buffer_hold_cycles++;
       end
 
+      if (dut.u_write_buffer.write_direct) begin
+        direct_writes++;
+      end
+      if (dut.u_write_buffer.merge) begin
+        buffer_merges++;
+      end
+      if (dut.u_write_buffer.allocate) begin
+        buffer_entries_taken++;
+      end
+      if (int'(dut.u_write_buffer.count_next) > buffer_peak) begin
+        buffer_peak = int'(dut.u_write_buffer.count_next);
+      end
+
       if (|dut.bank_read && issue_index > bank_read_start) begin
         bank_reads++;
       end
@@ -457,15 +504,36 @@ module mask_cache_tb;
       // L2 requests
       if (l2c_req_valid && l2c_req_ready) begin
         if (l2c_req_write) begin
+          data_t merged;
           write_backs++;
-          if (l2c_req_data !== arch_line(l2c_req_addr)) begin
-            fail($sformatf("write-back of line %h carries %h, expected %h", l2c_req_addr, l2c_req_data,
+          mask_checks++;
+          if (l2c_req_mask !== 8'hFF) begin
+            partial_write_backs++;
+          end
+          if (l2c_req_mask !== dirty_of(l2c_req_addr) || l2c_req_mask == 0) begin
+            fail($sformatf("write-back of line %h with pixel mask %b, expected %b", l2c_req_addr, l2c_req_mask,
+                           dirty_of(l2c_req_addr)));
+          end
+          // The L2 takes the masked pixels only, so a pixel missing from the mask shows at the next fill or flush
+          merged = l2_line(l2c_req_addr);
+          for (int pixel = 0; pixel < 8; pixel++) begin
+            if (l2c_req_mask[pixel] === 1'b1) begin
+              merged[pixel*32 +: 32] = l2c_req_data[pixel*32 +: 32];
+            end
+          end
+          if (changed_pixels(merged, arch_line(l2c_req_addr)) != 0) begin
+            fail($sformatf("write-back of line %h leaves %h in the L2, expected %h", l2c_req_addr, merged,
                            arch_line(l2c_req_addr)));
           end
-          l2_memory[l2c_req_addr] = l2c_req_data;
+          l2_memory[l2c_req_addr] = merged;
+          dirty_model.delete(l2c_req_addr);
           pending_done.push_back(cycle + 1 + model_below(l2_delay_max * 4));
         end else begin
           fills++;
+          mask_checks++;
+          if (l2c_req_mask !== '0) begin
+            fail($sformatf("fill of line %h with pixel mask %b", l2c_req_addr, l2c_req_mask));
+          end
           if (fill_busy) begin
             fail("second fill while one is outstanding");
           end
@@ -695,6 +763,107 @@ module mask_cache_tb;
     end
     run_all(name);
     measure({"first writes over ", name}, first, beats.size() - 1, 1.0, 1);
+  endtask
+
+  // Write-buffer use over one measured stream
+  int direct_start;
+  int merge_start;
+  int taken_start;
+
+  function automatic void start_buffer_count();
+    direct_start = direct_writes;
+    merge_start = buffer_merges;
+    taken_start = buffer_entries_taken;
+    buffer_peak = 0;
+  endfunction
+
+  function automatic void report_buffer_count(input string name, input int hold_cycles);
+    $display("BUFFER %s: %0d direct writes, %0d merges, %0d new entries, at most %0d entries, %0d hold cycles", name,
+             direct_writes - direct_start, buffer_merges - merge_start, buffer_entries_taken - taken_start, buffer_peak,
+             hold_cycles);
+  endfunction
+
+  // Store rate over a 2 x 2 footprint in row order, banks 0, 1, 1, 0. First writes take cleared lines and
+  // rewrites take lines with every sample on fragment 0, so each store splits one sample per pixel off and
+  // every beat changes its line. Instruction k writes sample k of every pixel of the four tiles.
+  task automatic phase_store_rate(input string name, input bit rewrite, input bit same_group, input int groups,
+                                  input int tag);
+    line_t base;
+    int first;
+    int first_sample;
+    int group;
+    int sample;
+    int hold_before;
+    int replays_before;
+    int unchanged_before;
+    first_sample = rewrite ? 1 : 0;
+    for (int index = 0; index < 4 * groups; index++) begin
+      clear_line(make_line(tag, 0) + line_t'(index));
+      if (rewrite) begin
+        l2_memory[make_line(tag, 0) + line_t'(index)] = '0;
+        arch[make_line(tag, 0) + line_t'(index)] = '0;
+      end
+      add_access(OP_LOAD, make_line(tag, 0) + line_t'(index), 1);
+    end
+    run_all({name, " warm-up"});
+    first = beats.size();
+    hold_before = buffer_hold_cycles;
+    replays_before = replays;
+    unchanged_before = unchanged_stores;
+    start_buffer_count();
+    for (int outer = 0; outer < (same_group ? groups : 8 - first_sample); outer++) begin
+      for (int inner = 0; inner < (same_group ? 8 - first_sample : groups); inner++) begin
+        group = same_group ? outer : inner;
+        sample = first_sample + (same_group ? inner : outer);
+        base = make_line(tag, 0) + line_t'(4 * group);
+        for (int tile = 0; tile < 4; tile++) begin
+          beat_t beat;
+          beat = new_beat(OP_STORE, base + line_t'(tile));
+          for (int lane = 0; lane < LANES; lane++) begin
+            beat.lanes[lane].valid = 1'b1;
+            beat.lanes[lane].pixel = 3'(lane);
+            beat.lanes[lane].sample = 3'(sample);
+          end
+          add_beat(beat);
+        end
+      end
+    end
+    run_all(name);
+    measure(name, first, beats.size() - 1, 1.0, 1);
+    report_buffer_count(name, buffer_hold_cycles - hold_before);
+    expect_count({name, ": replays"}, replays - replays_before, 0);
+    expect_count({name, ": stores that changed nothing"}, unchanged_stores - unchanged_before, 0);
+  endtask
+
+  // Stores of one lane to one pixel, eight in a row on each line, every one of them a change
+  task automatic phase_one_pixel_rate(input string name, input bit rewrite, input int lines, input int tag);
+    int first;
+    int first_sample;
+    int hold_before;
+    int unchanged_before;
+    first_sample = rewrite ? 1 : 0;
+    for (int index = 0; index < lines; index++) begin
+      clear_line(make_line(tag, 0) + line_t'(index));
+      if (rewrite) begin
+        l2_memory[make_line(tag, 0) + line_t'(index)] = '0;
+        arch[make_line(tag, 0) + line_t'(index)] = '0;
+      end
+      add_access(OP_LOAD, make_line(tag, 0) + line_t'(index), 1);
+    end
+    run_all({name, " warm-up"});
+    first = beats.size();
+    hold_before = buffer_hold_cycles;
+    unchanged_before = unchanged_stores;
+    start_buffer_count();
+    for (int index = 0; index < lines; index++) begin
+      for (int sample = first_sample; sample < 8; sample++) begin
+        add_store_at(make_line(tag, 0) + line_t'(index), 5, sample);
+      end
+    end
+    run_all(name);
+    measure(name, first, beats.size() - 1, 1.0, 1);
+    report_buffer_count(name, buffer_hold_cycles - hold_before);
+    expect_count({name, ": stores that changed nothing"}, unchanged_stores - unchanged_before, 0);
   endtask
 
   task automatic phase_flush();
@@ -970,7 +1139,7 @@ module mask_cache_tb;
     int seed;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) begin
-      stimulus_state = 32'(seed) | 32'd1;
+      stimulus_state = xorshift(32'(seed) ^ 32'hA5A5_1234) | 32'd1;
       model_state = xorshift(32'(seed) ^ 32'h5A5A_5A5A) | 32'd1;
     end
     repeat (4) @(negedge clk);
@@ -985,6 +1154,12 @@ module mask_cache_tb;
     phase_footprint("2x2", '{0, 1, 2, 3}, 1, 70);
     phase_footprint("1x4", '{0, 1, 4, 5}, 2, 71);
     phase_footprint("4x1", '{0, 2, 64, 66}, 1, 72);
+    phase_store_rate("2x2 first writes, new group each instruction", 1'b0, 1'b0, 16, 73);
+    phase_store_rate("2x2 first writes, same group repeated", 1'b0, 1'b1, 8, 74);
+    phase_store_rate("2x2 rewrites, new group each instruction", 1'b1, 1'b0, 16, 75);
+    phase_store_rate("2x2 rewrites, same group repeated", 1'b1, 1'b1, 8, 76);
+    phase_one_pixel_rate("one pixel, first writes", 1'b0, 8, 77);
+    phase_one_pixel_rate("one pixel, rewrites", 1'b1, 8, 78);
     phase_flush();
     phase_flush_behind_stores();
     phase_hot(1500);
@@ -1014,8 +1189,12 @@ module mask_cache_tb;
 
     expect_count("beats out", output_index, beats.size());
     expect_count("beats retired", retire_index, beats.size());
-    $display("SUMMARY %0d beats, %0d fills, %0d write-backs, %0d replays, %0d checks", beats.size(), fills, write_backs,
-             replays, checks);
+    $display("SUMMARY %0d beats, %0d fills, %0d write-backs, %0d replays, %0d checks, %0d request masks checked",
+             beats.size(), fills, write_backs, replays, checks, mask_checks);
+    checks += mask_checks;
+    $display("MASK %0d of %0d write-backs with some pixels left out", partial_write_backs, write_backs);
+    expect_count("write-backs with every pixel dirty", int'(write_backs > partial_write_backs), 1);
+    expect_count("write-backs with some pixels clean", int'(partial_write_backs > 0), 1);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", checks);
     end else begin

@@ -8,7 +8,7 @@ module mask_rewrite_tb;
   logic [1:0] fragments_log2;
   logic is_store;
   logic [LINE_BITS-1:0] line_out;
-  logic line_changed;
+  logic [7:0] pixel_changed;
   lane_res_t [LANES-1:0] results;
 
   mslsu_mask_rewrite dut (
@@ -18,7 +18,7 @@ module mask_rewrite_tb;
     .fragments_log2(fragments_log2),
     .is_store(is_store),
     .line_out(line_out),
-    .line_changed(line_changed),
+    .pixel_changed(pixel_changed),
     .results(results)
   );
 
@@ -148,7 +148,11 @@ module mask_rewrite_tb;
       report_error("line");
       if (errors <= 20) $display("  expected %h", expected_line);
     end
-    if (line_changed !== (expected_line != line_in)) report_error("line_changed");
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      if (pixel_changed[pixel] !== (expected_line[pixel*32 +: 32] != line_in[pixel*32 +: 32])) begin
+        report_error($sformatf("pixel_changed[%0d]", pixel));
+      end
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       expected_result = model_result(line_in, expected_line, lanes[lane], int'(samples_log2), is_store);
       if (results[lane] !== expected_result) begin
@@ -186,8 +190,8 @@ module mask_rewrite_tb;
     end
   endtask
 
-  task automatic expect_changed(input bit changed);
-    if (line_changed !== changed) report_error("line_changed known answer");
+  task automatic expect_changed(input logic [7:0] changed);
+    if (pixel_changed !== changed) report_error("pixel_changed known answer");
   endtask
 
   // Stimulus helpers
@@ -221,7 +225,7 @@ module mask_rewrite_tb;
     check_outputs();
     expect_pixel(5, 32'h76543210);
     for (int lane = 0; lane < 8; lane++) expect_lane(lane, 1, 0, 7 - lane);
-    expect_changed(1);
+    expect_changed(8'h20);
 
     // One fragment, all samples on it: the store keeps fragment 0
     start_beat(3, 0, 1, with_pixel(CLEAR_LINE, 0, 32'h00000000));
@@ -229,7 +233,7 @@ module mask_rewrite_tb;
     check_outputs();
     expect_pixel(0, 32'h00000000);
     expect_lane(4, 1, 0, 0);
-    expect_changed(0);
+    expect_changed(8'h00);
 
     // One fragment, two cleared samples: the first takes slot 0, the second joins it
     start_beat(3, 0, 1, CLEAR_LINE);
@@ -239,7 +243,7 @@ module mask_rewrite_tb;
     expect_pixel(2, 32'h88088088);
     expect_lane(0, 1, 0, 0);
     expect_lane(1, 1, 0, 0);
-    expect_changed(1);
+    expect_changed(8'h04);
 
     // Two fragments, both in use: no slot left
     start_beat(3, 1, 1, with_pixel(CLEAR_LINE, 1, 32'h11110000));
@@ -247,7 +251,7 @@ module mask_rewrite_tb;
     check_outputs();
     expect_pixel(1, 32'h11110000);
     expect_lane(7, 1, 0, 0);
-    expect_changed(0);
+    expect_changed(8'h00);
 
     // Two fragments, one free: the written sample splits off
     start_beat(3, 1, 1, with_pixel(CLEAR_LINE, 1, 32'h00000000));
@@ -296,7 +300,7 @@ module mask_rewrite_tb;
     for (int lane = 0; lane < 8; lane++) set_lane(lane, 4, lane);
     check_outputs();
     expect_pixel(4, 32'h76543210);
-    expect_changed(0);
+    expect_changed(8'h00);
 
     // Loads, cleared samples included
     start_beat(3, 3, 0, with_pixel(CLEAR_LINE, 4, 32'h8F8A0123));
@@ -308,7 +312,7 @@ module mask_rewrite_tb;
     expect_lane(2, 1, 0, 1);
     expect_lane(3, 1, 0, 0);
     for (int lane = 4; lane < 8; lane++) expect_lane(lane, 0, 1, 0);
-    expect_changed(0);
+    expect_changed(8'h00);
 
     // Samples at or above the sample count are neither written nor read
     start_beat(1, 1, 1, CLEAR_LINE);
@@ -316,7 +320,7 @@ module mask_rewrite_tb;
     check_outputs();
     expect_pixel(0, 32'h88888888);
     expect_lane(0, 0, 0, 0);
-    expect_changed(0);
+    expect_changed(8'h00);
     is_store = 0;
     check_outputs();
     expect_lane(0, 0, 0, 0);
@@ -338,6 +342,51 @@ module mask_rewrite_tb;
     expect_lane(0, 1, 0, 5);
     expect_lane(1, 1, 0, 5);
     expect_lane(2, 1, 0, 1);
+  endtask
+
+  // Two samples and two fragments, with codes left in samples 2 to 7. Store A to sample 0, then B to
+  // sample 1: each takes its own free slot, and a load then finds A on sample 0 and B on sample 1.
+  task automatic unused_samples_case(input int pixel, input logic [23:0] unused_codes);
+    logic [LINE_BITS-1:0] start_line;
+    start_line = with_pixel(CLEAR_LINE, pixel, {unused_codes, 8'h88});
+
+    start_beat(1, 1, 1, start_line);
+    set_lane(2, pixel, 0);
+    check_outputs();
+    expect_pixel(pixel, {unused_codes, 8'h80});
+    expect_lane(2, 1, 0, 0);
+    expect_changed(8'(1 << pixel));
+
+    start_beat(1, 1, 1, line_out);
+    set_lane(5, pixel, 1);
+    check_outputs();
+    expect_pixel(pixel, {unused_codes, 8'h10});
+    expect_lane(5, 1, 0, 1);
+    expect_changed(8'(1 << pixel));
+
+    start_beat(1, 1, 0, line_out);
+    for (int lane = 0; lane < 8; lane++) set_lane(lane, pixel, lane);
+    check_outputs();
+    expect_pixel(pixel, {unused_codes, 8'h10});
+    expect_lane(0, 1, 0, 0);
+    expect_lane(1, 1, 0, 1);
+    for (int lane = 2; lane < 8; lane++) expect_lane(lane, 0, 0, 0);
+    expect_changed(8'h00);
+
+    // A already on fragment 0 keeps it when stored again, whatever samples 2 to 7 hold
+    start_beat(1, 1, 1, with_pixel(CLEAR_LINE, pixel, {unused_codes, 8'h80}));
+    set_lane(0, pixel, 0);
+    check_outputs();
+    expect_pixel(pixel, {unused_codes, 8'h80});
+    expect_lane(0, 1, 0, 0);
+    expect_changed(8'h00);
+  endtask
+
+  task automatic unused_sample_cases(input int count);
+    unused_samples_case(0, 24'h000000);
+    for (int index = 0; index < count; index++) begin
+      unused_samples_case($urandom_range(7), 24'($urandom()));
+    end
   endtask
 
   // Random stimulus
@@ -402,6 +451,7 @@ module mask_rewrite_tb;
     checks = 0;
     errors = 0;
     directed_cases();
+    unused_sample_cases(200);
     random_beats(beats);
     $display("mask_rewrite_tb: %0d checks, %0d errors", checks, errors);
     $display("  kept %0d, split %0d, exhausted keep %0d, exhausted join %0d, shared fragment %0d, cleared load %0d",
