@@ -26,8 +26,8 @@ build/keys/synth.key: $(PLATFORM_DIR).sha256 FORCE
 	@$(KEY) $@ tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(PLATFORM_DIR).sha256
 
 # Scripts that only stages after placement read
-AFTER_PLACE_SCRIPTS = flow/scan_netlist.tcl flow/layout_image.tcl flow/cts.tcl flow/cts_finish.tcl flow/final.tcl \
-	flow/report_final.tcl
+AFTER_PLACE_SCRIPTS = flow/scan_netlist.tcl flow/layout_image.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl \
+	flow/report_tree.tcl flow/final.tcl flow/report_final.tcl
 
 build/keys/place.key: $(SYNTH_NETLIST) FORCE
 	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(filter-out $(AFTER_PLACE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/scan_shift.sdc
@@ -69,9 +69,16 @@ doc/layout_placed.png: $(FLOW_WORK)/place.done
 .PHONY: ci-flow
 ci-flow: check-vt check-memory-map place check-floorplan equiv-place early
 
+# The same netlist checks on the routed netlist
+FINAL_NETLIST = $(FLOW_WORK)/results/asap7/mslsu/base/6_final.v
+.PHONY: check-final
+check-final: final
+	python3 scripts/vt_share.py $(FINAL_NETLIST)
+	python3 scripts/check_memory_map.py $(FINAL_NETLIST)
+
 # Whole build and sign-off, outside CI
 .PHONY: signoff
-signoff: final check-vt check-memory-map reset-x
+signoff: final check-vt check-memory-map check-final reset-x
 	$(MAKE) scan-shift SCAN_DEF=$(FLOW_WORK)/results/asap7/mslsu/base/6_final.def SCAN_DIR=build/sim/scan_final
 	signoff run signoff/mslsu.toml --out build/signoff/full
 

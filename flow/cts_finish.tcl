@@ -98,3 +98,5 @@ foreach corner {slow fast} {
             > $reports/4_${side}_$corner.rpt
     }
 }
+
+source [file join [file dirname [info script]] report_tree.tcl]
