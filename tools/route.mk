@@ -20,7 +20,7 @@ route: $(FLOW_WORK)/route.done
 final: $(FLOW_WORK)/final.done
 
 $(ROUTE_KEYS)/cts.key: $(FLOW_WORK)/place.done FORCE
-	@$(KEY) $@ $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/post_cts.tcl \
+	@$(KEY) $@ $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_tree.tcl flow/post_cts.tcl \
 	  constraints/func.sdc
 
 $(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key
