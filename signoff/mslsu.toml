@@ -1,6 +1,11 @@
 include = "signoff/mslsu.limits.toml"
 design = "design.json"
 
+# The timing audit traces each of the 2,373 ports on its own, before and after the exceptions. On the first
+# clean route it had done 3,877 of those 4,746 searches at the slow corner when the 60 minutes that patience 3
+# allows ran out.
+patience = 6
+
 [files]
 synth = "build/final/mslsu_synth.v"
 def = "build/final/mslsu.def"
