@@ -4,6 +4,7 @@
     "rtl/mslsu_pkg.sv",
     "rtl/mslsu_reset_sync.sv",
     "rtl/mslsu_sync.sv",
+    "rtl/mslsu_l2_handshake.sv",
     "rtl/mslsu_clock_gate.sv",
     "rtl/mslsu_sram_1rw.sv",
     "rtl/mslsu_sram_1r1w.sv",

@@ -63,6 +63,7 @@ module mslsu
   output logic l2_req_write,
   output logic [1:0] l2_req_id,
   output logic [LINE_ADDR_BITS-1:0] l2_req_addr,
+  output logic [7:0] l2_req_mask,
   output logic [LINE_BITS-1:0] l2_req_data,
 
   // L2 response
@@ -76,11 +77,6 @@ module mslsu
   // Reset synchronizers
   logic core_rst_n;
   logic fabric_rst_n;
-  logic link_core_rst_n;
-  logic link_fabric_rst_n;
-  logic link_rst_n;
-
-  assign link_rst_n = rst_core_n & rst_fabric_n;
 
   mslsu_reset_sync u_core_reset (
     .clk(clk_core),
@@ -94,21 +90,6 @@ module mslsu
     .rst_in_n(rst_fabric_n),
     .test_mode(test_mode),
     .rst_out_n(fabric_rst_n)
-  );
-
-  // The crossing FIFOs are emptied by either reset, released in each domain separately
-  mslsu_reset_sync u_link_core_reset (
-    .clk(clk_core),
-    .rst_in_n(link_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(link_core_rst_n)
-  );
-
-  mslsu_reset_sync u_link_fabric_reset (
-    .clk(clk_fabric),
-    .rst_in_n(link_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(link_fabric_rst_n)
   );
 
   // Front end to mask cache
@@ -141,6 +122,7 @@ module mslsu
   logic l2c_req_ready;
   logic l2c_req_write;
   logic [LINE_ADDR_BITS-1:0] l2c_req_addr;
+  logic [7:0] l2c_req_mask;
   logic [LINE_BITS-1:0] l2c_req_data;
   logic l2c_fill_valid;
   logic [LINE_BITS-1:0] l2c_fill_data;
@@ -209,6 +191,7 @@ module mslsu
     .l2c_req_ready(l2c_req_ready),
     .l2c_req_write(l2c_req_write),
     .l2c_req_addr(l2c_req_addr),
+    .l2c_req_mask(l2c_req_mask),
     .l2c_req_data(l2c_req_data),
     .l2c_fill_valid(l2c_fill_valid),
     .l2c_fill_data(l2c_fill_data),
@@ -255,13 +238,12 @@ module mslsu
     .clk_fabric(clk_fabric),
     .core_rst_n(core_rst_n),
     .fabric_rst_n(fabric_rst_n),
-    .link_core_rst_n(link_core_rst_n),
-    .link_fabric_rst_n(link_fabric_rst_n),
     .scan_en(scan_en),
     .req_valid(l2c_req_valid),
     .req_ready(l2c_req_ready),
     .req_write(l2c_req_write),
     .req_addr(l2c_req_addr),
+    .req_mask(l2c_req_mask),
     .req_data(l2c_req_data),
     .fill_valid(l2c_fill_valid),
     .fill_data(l2c_fill_data),
@@ -271,6 +253,7 @@ module mslsu
     .l2_req_write(l2_req_write),
     .l2_req_id(l2_req_id),
     .l2_req_addr(l2_req_addr),
+    .l2_req_mask(l2_req_mask),
     .l2_req_data(l2_req_data),
     .l2_rsp_valid(l2_rsp_valid),
     .l2_rsp_ready(link_l2_rsp_ready),

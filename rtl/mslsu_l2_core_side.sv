@@ -1,19 +1,23 @@
 // Core side of the L2 link: keeps every transaction until its response.
 // Entries are allocated in circular order and the entry number is the L2 id, so
 // the order of the entries is the order of the requests. A sender walks them
-// into the request FIFO; a fabric reset rewinds it by a full lap, and it sends
-// again every entry still waiting for a response, skipping those that are done.
+// into the request FIFO. From the clear of the FIFOs until the link runs again
+// the reset handshake holds the sender one full lap behind the next entry to
+// be allocated, so it sends again every entry still waiting for a response,
+// skipping those that are done, and then the entries taken meanwhile.
 module mslsu_l2_core_side
   import mslsu_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      link_rst_n,
+  input  logic                      link_running,
+  input  logic                      link_rewind,
   input  logic                      scan_en,
 
   input  logic                      req_valid,
   input  logic                      req_write,
   input  logic [LINE_ADDR_BITS-1:0] req_addr,
+  input  logic [7:0]                req_mask,
   input  logic [LINE_BITS-1:0]      req_data,
   output logic                      req_ready,
   output logic                      fill_valid,
@@ -25,6 +29,7 @@ module mslsu_l2_core_side
   output logic                      send_write,
   output logic [1:0]                send_id,
   output logic [LINE_ADDR_BITS-1:0] send_addr,
+  output logic [7:0]                send_mask,
   output logic [LINE_BITS-1:0]      send_data,
 
   input  logic                      receive_valid,
@@ -38,6 +43,7 @@ module mslsu_l2_core_side
   logic [ENTRIES-1:0]        entry_valid;
   logic [ENTRIES-1:0]        entry_write;
   logic [LINE_ADDR_BITS-1:0] entry_addr [ENTRIES];
+  logic [7:0]                entry_mask [ENTRIES];
   logic [LINE_BITS-1:0]      entry_data [ENTRIES];
 
   // Pointers carry a lap bit, so a full lap is told apart from an empty one
@@ -61,12 +67,13 @@ module mslsu_l2_core_side
   logic send_pending;
   logic send_skip;
 
-  assign send_pending = link_rst_n && (send_pointer != alloc_pointer);
+  assign send_pending = link_running && (send_pointer != alloc_pointer);
   assign send_valid = send_pending & entry_valid[send_index];
   assign send_skip = send_pending & ~entry_valid[send_index];
   assign send_write = entry_write[send_index];
   assign send_id = send_index;
   assign send_addr = entry_addr[send_index];
+  assign send_mask = entry_mask[send_index];
   assign send_data = entry_data[send_index];
 
   always_ff @(posedge clk) begin
@@ -75,7 +82,7 @@ module mslsu_l2_core_side
       send_pointer <= '0;
     end else begin
       alloc_pointer <= alloc_pointer_next;
-      if (!link_rst_n) begin
+      if (link_rewind) begin
         send_pointer <= alloc_pointer_next ^ 3'b100;
       end else if ((send_valid && send_ready) || send_skip) begin
         send_pointer <= send_pointer + 3'd1;
@@ -114,6 +121,7 @@ module mslsu_l2_core_side
     logic                      entry_clk;
     logic                      write;
     logic [LINE_ADDR_BITS-1:0] addr;
+    logic [7:0]                mask;
     logic [LINE_BITS-1:0]      data;
 
     mslsu_clock_gate u_gate (
@@ -127,16 +135,19 @@ module mslsu_l2_core_side
       if (!rst_n) begin
         write <= 1'b0;
         addr <= '0;
+        mask <= '0;
         data <= '0;
       end else begin
         write <= req_write;
         addr <= req_addr;
+        mask <= req_mask;
         data <= req_data;
       end
     end
 
     assign entry_write[i] = write;
     assign entry_addr[i] = addr;
+    assign entry_mask[i] = mask;
     assign entry_data[i] = data;
   end
 

@@ -1,14 +1,17 @@
 // Fabric side of the L2 link: port registers on every l2_* pin.
 // It counts the transactions that the L2 has taken and not yet answered, and
-// that count survives a core reset. After a core reset every answer still due
-// is dropped, and no new request is taken from the FIFO until none is due, so
-// an id that the core side hands out again is never in the L2 twice.
+// that count survives a core reset. Once the synchronized core reset shows,
+// every answer still due is dropped, and no new request is taken from the FIFO
+// until none is due, so an id that the core side hands out again is never in
+// the L2 twice. A request taken from the FIFO before then is counted and
+// dropped in the same way as the one in the port register.
 module mslsu_l2_fabric_side
   import mslsu_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      link_rst_n,
+  input  logic                      link_running,
+  input  logic                      core_reset,
   input  logic                      scan_en,
 
   input  logic                      fetch_valid,
@@ -16,6 +19,7 @@ module mslsu_l2_fabric_side
   input  logic                      fetch_write,
   input  logic [1:0]                fetch_id,
   input  logic [LINE_ADDR_BITS-1:0] fetch_addr,
+  input  logic [7:0]                fetch_mask,
   input  logic [LINE_BITS-1:0]      fetch_data,
 
   output logic                      return_valid,
@@ -29,6 +33,7 @@ module mslsu_l2_fabric_side
   output logic                      l2_req_write,
   output logic [1:0]                l2_req_id,
   output logic [LINE_ADDR_BITS-1:0] l2_req_addr,
+  output logic [7:0]                l2_req_mask,
   output logic [LINE_BITS-1:0]      l2_req_data,
 
   input  logic                      l2_rsp_valid,
@@ -45,11 +50,14 @@ module mslsu_l2_fabric_side
 
   // Request port. The register is loaded only while empty, so l2_req_ready
   // reaches just the valid flop and the transfer flag, and a request leaves at
-  // most every other cycle.
+  // most every other cycle. The load leaves out the reset, which asserts
+  // without a clock, so the FIFO's read pointer sees registers only. A request
+  // popped in the first cycles of a fabric reset is lost with the port
+  // register and sent again by the core side after the handshake.
   logic load;
   logic request_clk;
 
-  assign load = rst_n & fetch_valid & ~l2_req_valid & ~stale;
+  assign load = link_running & fetch_valid & ~l2_req_valid & ~stale;
   assign fetch_ready = load;
 
   always_ff @(posedge clk) begin
@@ -74,11 +82,13 @@ module mslsu_l2_fabric_side
       l2_req_write <= 1'b0;
       l2_req_id <= '0;
       l2_req_addr <= '0;
+      l2_req_mask <= '0;
       l2_req_data <= '0;
     end else begin
       l2_req_write <= fetch_write;
       l2_req_id <= fetch_id;
       l2_req_addr <= fetch_addr;
+      l2_req_mask <= fetch_mask;
       l2_req_data <= fetch_data;
     end
   end
@@ -90,8 +100,8 @@ module mslsu_l2_fabric_side
   logic release_held;
   logic response_clk;
 
-  assign return_valid = held & ~stale & link_rst_n;
-  assign release_held = (return_valid & return_ready) | (held & (stale | ~link_rst_n));
+  assign return_valid = held & ~stale & link_running;
+  assign release_held = (return_valid & return_ready) | (held & (stale | ~link_running));
   assign held_next = (l2_rsp_ready & l2_rsp_valid) | (held & ~release_held);
 
   always_ff @(posedge clk) begin
@@ -132,7 +142,7 @@ module mslsu_l2_fabric_side
       stale <= 1'b0;
     end else begin
       outstanding <= outstanding + {2'd0, request_taken} - {2'd0, response_taken};
-      if (!link_rst_n) begin
+      if (core_reset) begin
         stale <= 1'b1;
       end else if (outstanding == '0 && !l2_req_valid && !request_taken) begin
         stale <= 1'b0;

@@ -71,6 +71,7 @@ module reset_x_tb;
   logic l2_req_write;
   logic [1:0] l2_req_id;
   logic [LINE_ADDR_BITS-1:0] l2_req_addr;
+  logic [7:0] l2_req_mask;
   logic [LINE_BITS-1:0] l2_req_data;
   logic l2_rsp_ready;
 
@@ -126,6 +127,7 @@ module reset_x_tb;
     `EXPECT_KNOWN(l2_req_valid)
     `EXPECT_KNOWN(l2_req_write)
     `EXPECT_KNOWN(l2_req_id)
+    `EXPECT_KNOWN(l2_req_mask)
     `EXPECT_KNOWN(l2_rsp_ready)
   endfunction
 
@@ -157,6 +159,7 @@ module reset_x_tb;
 
   for (genvar i = 0; i < 4; i++) begin : g_link_entry
     assign retention_dirty[i] = {dut.u_l2_link.u_core_side.g_entry[i].write, dut.u_l2_link.u_core_side.g_entry[i].addr,
+                                 dut.u_l2_link.u_core_side.g_entry[i].mask,
                                  dut.u_l2_link.u_core_side.g_entry[i].data} !== '0;
     assign request_word_dirty[i] = dut.u_l2_link.u_request_fifo.g_word[i].word !== '0;
     assign response_word_dirty[i] = dut.u_l2_link.u_response_fifo.g_word[i].word !== '0;
@@ -164,7 +167,8 @@ module reset_x_tb;
 
   assign fill_dirty = dut.u_l2_link.u_core_side.fill_data !== '0;
   assign l2_port_dirty = {dut.u_l2_link.u_fabric_side.l2_req_write, dut.u_l2_link.u_fabric_side.l2_req_id,
-                          dut.u_l2_link.u_fabric_side.l2_req_addr, dut.u_l2_link.u_fabric_side.l2_req_data} !== '0;
+                          dut.u_l2_link.u_fabric_side.l2_req_addr, dut.u_l2_link.u_fabric_side.l2_req_mask,
+                          dut.u_l2_link.u_fabric_side.l2_req_data} !== '0;
   assign return_dirty = {dut.u_l2_link.u_fabric_side.return_write, dut.u_l2_link.u_fabric_side.return_id,
                          dut.u_l2_link.u_fabric_side.return_data} !== '0;
 

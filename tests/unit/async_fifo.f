@@ -1,6 +1,7 @@
 models/ICGx2_ASAP7_75t_L.v
 rtl/mslsu_reset_sync.sv
 rtl/mslsu_sync.sv
+rtl/mslsu_l2_handshake.sv
 rtl/mslsu_clock_gate.sv
 rtl/mslsu_async_fifo.sv
 tests/unit/async_fifo_tb.sv
