@@ -403,7 +403,8 @@ package mslsu_ref_model_pkg;
     end
     result = codes;
 
-    // Samples that keep their fragment
+    // Samples that keep their fragment. Samples at or above the sample count take no part in
+    // any step, whatever their codes hold.
     for (int s = 0; s < samples; s++) begin
       if (written[s] && old_code[s] < 8) begin
         kept[s] = 1;
@@ -451,6 +452,7 @@ package mslsu_ref_model_pkg;
       longint unsigned count;
       int style;
       int fragments;
+      int samples;
     } region_t;
 
     static longint unsigned seed = 64'h5DEE_CE66_D1CE_F00D;
@@ -462,6 +464,10 @@ package mslsu_ref_model_pkg;
     static int SHARED = 2;
     static int ANY_CODE = 3;
 
+    // Samples below the region's sample count as in SPARSE, the others at code 0 or at any code
+    static int HIGH_ZERO = 4;
+    static int HIGH_ANY = 5;
+
     static function longint unsigned mix(longint unsigned value);
       longint unsigned z;
       z = value + 64'h9E37_79B9_7F4A_7C15;
@@ -471,12 +477,13 @@ package mslsu_ref_model_pkg;
     endfunction
 
     static function void add_region(longint unsigned first, longint unsigned count, int style,
-                                    int fragments);
+                                    int fragments, int samples = 8);
       region_t r;
       r.first = first;
       r.count = count;
       r.style = style;
       r.fragments = fragments;
+      r.samples = samples;
       regions.push_front(r);
     endfunction
 
@@ -488,23 +495,30 @@ package mslsu_ref_model_pkg;
       line_t value;
       int style;
       int fragments;
+      int samples;
       longint unsigned h;
       int code;
       style = ANY_CODE;
       fragments = 8;
+      samples = 8;
       foreach (regions[i]) begin
         if (line >= regions[i].first && line < regions[i].first + regions[i].count) begin
           style = regions[i].style;
           fragments = regions[i].fragments;
+          samples = regions[i].samples;
           break;
         end
       end
       for (int pixel = 0; pixel < 8; pixel++) begin
         for (int s = 0; s < 8; s++) begin
           h = mix(seed ^ (line << 8) ^ longint'(pixel * 8 + s));
-          if (style == CLEARED)
+          if (s >= samples && style == HIGH_ZERO)
+            code = 0;
+          else if (s >= samples && style == HIGH_ANY)
+            code = int'(h[3:0]);
+          else if (style == CLEARED)
             code = 8 + int'(h[2:0]);
-          else if (style == SPARSE)
+          else if (style == SPARSE || style == HIGH_ZERO || style == HIGH_ANY)
             code = (h[7:4] < 10) ? 8 + int'(h[2:0]) : int'(h[15:8] % fragments);
           else if (style == SHARED)
             code = (h[7:4] < 4) ? 8 : int'(h[15:8] % ((fragments + 1) / 2));
@@ -529,11 +543,23 @@ package mslsu_ref_model_pkg;
     line_t lines [longint unsigned];
     line_t versions [longint unsigned][$];
     int written_back [longint unsigned];
+    int last_store [longint unsigned];
     int acknowledged [longint unsigned];
     bit unknown [longint unsigned];
     logic [31:0] memory [longint unsigned];
     longint unsigned resident [int][$];
     int flush_versions [longint][longint unsigned];
+
+    // Pixel masks: the version that the last fill of a line returned, and the mask of each version
+    // written back
+    int filled [longint unsigned];
+    logic [7:0] sent_masks [longint unsigned][int];
+
+    // Pixels that another core wrote into the L2, seen here after the next flush
+    logic [31:0] foreign [longint unsigned][int];
+
+    // Lines that beats have used since the last core reset
+    bit used [longint unsigned];
 
     bit merging;
     logic [LANES-1:0][31:0] merge_texel;
@@ -561,6 +587,7 @@ package mslsu_ref_model_pkg;
       l1_requests.delete();
       resident.delete();
       flush_versions.delete();
+      used.delete();
       merging = 0;
       merge_texel = '0;
       previous_valid = 0;
@@ -633,8 +660,23 @@ package mslsu_ref_model_pkg;
       return -1;
     endfunction
 
-    function string check_write_back(longint unsigned line, line_t value);
+    function logic [7:0] changed_pixels(line_t filled_value, line_t value);
+      logic [7:0] mask;
+      for (int pixel = 0; pixel < 8; pixel++)
+        mask[pixel] = filled_value[pixel*32 +: 32] !== value[pixel*32 +: 32];
+      return mask;
+    endfunction
+
+    function void note_fill(longint unsigned line, line_t value);
+      filled[line] = find_version(line, value);
+    endfunction
+
+    // A pixel's codes never return to an earlier value, so the pixels that differ between the
+    // filled version and the written one are exactly those that some store changed in between
+    function string check_write_back(longint unsigned line, line_t value, logic [7:0] mask,
+                                     bit resend);
       int index;
+      logic [7:0] expected;
       if (!versions.exists(line))
         return $sformatf("write-back of line 0x%0h, which no request has used", line);
       index = find_version(line, value);
@@ -644,8 +686,27 @@ package mslsu_ref_model_pkg;
         return $sformatf("write-back of line 0x%0h, which no store has changed", line);
       if (written_back.exists(line) && index < written_back[line])
         return $sformatf("write-back of line 0x%0h is older than an earlier one", line);
+      if (written_back.exists(line) && index == written_back[line] && !resend)
+        return $sformatf("write-back of line 0x%0h repeats the last one and is not a resend", line);
+      if (sent_masks.exists(line) && sent_masks[line].exists(index)) begin
+        expected = sent_masks[line][index];
+      end else begin
+        if (!filled.exists(line) || filled[line] < 0)
+          return $sformatf("write-back of line 0x%0h, whose fill the model cannot place", line);
+        expected = changed_pixels(versions[line][filled[line]], value);
+        sent_masks[line][index] = expected;
+      end
       written_back[line] = index;
+      if (mask !== expected)
+        return $sformatf("write-back of line 0x%0h has pixel mask %02h, expected %02h", line, mask,
+                         expected);
       return "";
+    endfunction
+
+    function void note_foreign_write(longint unsigned line, int pixel, logic [31:0] codes,
+                                     longint unsigned address, logic [31:0] texel);
+      foreign[line][pixel] = codes;
+      memory[address] = texel;
     endfunction
 
     function void note_write_acknowledged(longint unsigned line, line_t value);
@@ -709,9 +770,23 @@ package mslsu_ref_model_pkg;
           summary.serializing = 1;
         end
         OP_FLUSH: begin
-          foreach (versions[line])
-            if (versions[line].size() > 1)
-              flush_versions[next_beat][line] = versions[line].size() - 1;
+          foreach (last_store[line])
+            flush_versions[next_beat][line] = last_store[line];
+
+          // Beats after the flush fill their lines again and see other cores' pixels
+          foreach (foreign[line]) begin
+            line_t merged;
+            logic [31:0] pixels [int];
+            merged = line_value(line);
+            pixels = foreign[line];
+            foreach (pixels[pixel])
+              merged[pixel*32 +: 32] = pixels[pixel];
+            if (merged !== lines[line]) begin
+              lines[line] = merged;
+              versions[line].push_back(merged);
+            end
+          end
+          foreign.delete();
           resident.delete();
           previous_valid = 0;
           push_response(beat, OP_FLUSH, 2'd0, '0);
@@ -824,6 +899,7 @@ package mslsu_ref_model_pkg;
           $error("bench uses line 0x%0h again, whose content a core reset left unknown", line);
         old_line = line_value(line);
         new_line = old_line;
+        used[line] = 1;
 
         // Front-end holds: a possible miss, or a rewrite right behind another line of its bank
         if (!sure_hit(line)) begin
@@ -846,6 +922,7 @@ package mslsu_ref_model_pkg;
           if (new_line !== old_line) begin
             lines[line] = new_line;
             versions[line].push_back(new_line);
+            last_store[line] = versions[line].size() - 1;
             if (previous_valid && line_bank(previous_line) == line_bank(line)
                 && previous_line != line)
               summary.bank_pressure = 1;

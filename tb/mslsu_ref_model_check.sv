@@ -81,6 +81,15 @@ package mslsu_ref_model_check_pkg;
     expect_rewrite("0-------", "0", 1, 1, "0-------");
     expect_rewrite("--------", "0123", 2, 2, "01------");
 
+    // Codes of samples the surface lacks occupy no slot, block no keep and never change
+    expect_rewrite("--000000", "0", 2, 2, "0-000000");
+    expect_rewrite("0-000000", "1", 2, 2, "01000000");
+    expect_rewrite("--000000", "01", 2, 1, "00000000");
+    expect_rewrite("--012345", "0", 2, 4, "0-012345");
+    expect_rewrite("0-000000", "0", 2, 4, "0-000000");
+    expect_rewrite("0-1-7654", "1", 4, 2, "011-7654");
+    expect_rewrite("1-0-2300", "13", 4, 4, "12032300");
+
     // Pack
     expect_value("UNORM8 0.5 ties to even", pack(0, 0, 32'h3F00_0000), 32'h80);
     expect_value("UNORM8 1.0", pack(0, 1, 32'h3F80_0000), 32'hFF00);

@@ -61,6 +61,7 @@ module mslsu_tb;
   logic l2_req_write;
   logic [1:0] l2_req_id;
   logic [LINE_ADDR_BITS-1:0] l2_req_addr;
+  logic [7:0] l2_req_mask;
   logic [LINE_BITS-1:0] l2_req_data;
   logic l2_rsp_valid;
   logic l2_rsp_ready;
@@ -114,6 +115,7 @@ module mslsu_tb;
     .l2_req_write(l2_req_write),
     .l2_req_id(l2_req_id),
     .l2_req_addr(l2_req_addr),
+    .l2_req_mask(l2_req_mask),
     .l2_req_data(l2_req_data),
     .l2_rsp_valid(l2_rsp_valid),
     .l2_rsp_ready(l2_rsp_ready),
@@ -142,11 +144,13 @@ module mslsu_tb;
   mslsu_l2_model l2 (
     .clk(clk_fabric),
     .rst_n(rst_fabric_n),
+    .core_rst_n(rst_core_n),
     .req_valid(l2_req_valid),
     .req_ready(l2_req_ready),
     .req_write(l2_req_write),
     .req_id(l2_req_id),
     .req_addr(l2_req_addr),
+    .req_mask(l2_req_mask),
     .req_data(l2_req_data),
     .rsp_valid(l2_rsp_valid),
     .rsp_ready(l2_rsp_ready),
@@ -182,7 +186,7 @@ module mslsu_tb;
   );
 
   mslsu_handshake_check #(
-    .WIDTH(1 + 2 + LINE_ADDR_BITS + LINE_BITS),
+    .WIDTH(1 + 2 + LINE_ADDR_BITS + 8 + LINE_BITS),
     .NAME("l2_req")
   ) l2_req_check (
     .clk(clk_fabric),
@@ -190,7 +194,7 @@ module mslsu_tb;
     .enable(checks_armed),
     .valid(l2_req_valid),
     .ready(l2_req_ready),
-    .payload({l2_req_write, l2_req_id, l2_req_addr, l2_req_data})
+    .payload({l2_req_write, l2_req_id, l2_req_addr, l2_req_mask, l2_req_data})
   );
 
   // Run state
@@ -239,6 +243,7 @@ module mslsu_tb;
   int l1_checked = 0;
   int lines_compared = 0;
   int words_compared = 0;
+  int flushes_answered = 0;
   bit l1_waiting = 0;
 
   // Clocks
@@ -591,7 +596,8 @@ module mslsu_tb;
   endtask
 
   function automatic void add_surface_image(surface_t s, int style);
-    memory_image::add_region(s.mask_base, surface_lines(s), style, 1 << s.fragments_log2);
+    memory_image::add_region(s.mask_base, surface_lines(s), style, 1 << s.fragments_log2,
+                             1 << s.samples_log2);
   endfunction
 
   // Value of one lane and channel of a store
@@ -745,6 +751,68 @@ module mslsu_tb;
            || model.l1_requests.size() > 0 || l1.outstanding > 0;
   endfunction
 
+  // A step of the reset sweeps: the L2 stops until the port has held a request this long
+  task automatic wait_l2_stalled(string name, int cycles);
+    int held;
+    int waited;
+    held = 0;
+    waited = 0;
+    while (held < cycles) begin
+      fabric_step();
+      held = (l2_req_valid === 1'b1) ? held + 1 : 0;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: no L2 request waited at the stopped port", name));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_l2_response(string name, bit write);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_fabric);
+      waited++;
+    end while (!(l2_rsp_valid === 1'b1 && l2_rsp_ready === 1'b1 && l2_rsp_write === write)
+               && waited < 4000);
+    if (waited >= 4000) begin
+      fail($sformatf("%s: no L2 %s response within 4000 fabric cycles", name,
+                     write ? "write-back" : "fill"));
+      end_run();
+    end
+  endtask
+
+  // Traffic ahead of a reset of the sweeps: dirty lines, then a flush and loads behind it. Kind 0
+  // stops the L2 until a request has waited 100 cycles at its port, so the request FIFO is full
+  // behind it. Kinds 1 and 2 let the L2 answer after 16 to 40 cycles and return at the first
+  // write-back response or fill response, so requests and responses are crossing while others
+  // wait at the L2.
+  string sweep_kinds [3] = '{"L2 stopped", "after a write-back response", "after a fill response"};
+
+  task automatic sweep_traffic(string name, int kind, int first_desc, int last_desc);
+    int desc;
+    set_ports(100, 100, 4, 20, 0, 100, 2, 12, 0);
+    for (int i = 0; i < 16; i++) begin
+      desc = rng.range(first_desc, last_desc);
+      send_store(random_tile_beat(OP_STORE, desc, 7, 7, 1), 1, 0);
+    end
+    wait_idle();
+    if (kind == 0)
+      l2_ready_percent = 0;
+    else
+      set_ports(100, 100, 4, 20, 0, 100, 16, 40, 0);
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    for (int i = 0; i < 6; i++) begin
+      desc = rng.range(first_desc, last_desc);
+      send(random_tile_beat(OP_LOAD, desc, 7, 7, 1));
+    end
+    if (kind == 0)
+      wait_l2_stalled(name, 100);
+    else
+      wait_l2_response(name, kind == 1);
+  endtask
+
   task automatic wait_idle(int limit = 20000);
     int waited;
     waited = 0;
@@ -815,6 +883,8 @@ module mslsu_tb;
              test_name, accepted_beats, responses_checked, l1_checked);
     $display("SUMMARY %0d L2 fills and %0d write-backs, %0d lines and %0d words compared at the end",
              l2.fills, l2.write_backs, lines_compared, words_compared);
+    $display("SUMMARY %0d L2 requests checked for id order, content and pixel mask, %0d of them resends and %0d held over a core reset",
+             l2.transfers, l2.resends, l2.old_requests);
     $display("SUMMARY %0d core cycles, the request port held a beat back in %0d of them",
              core_cycle, request_stalls);
     if (split_checked > 0)
@@ -1024,6 +1094,94 @@ module mslsu_tb;
       fail($sformatf("only %0d of %0d workload beats qualified as hits", qualified,
                      instructions * 4));
     flush_and_compare();
+    footprint_rates();
+    flush_and_compare();
+  endtask
+
+  // One instruction of four store beats over the tiles of a group in row order, banks 0, 1, 1, 0
+  task automatic footprint_instruction(int desc, int group, int sample, int instruction);
+    surface_t s;
+    int tile_x;
+    int tile_y;
+    s = surfaces[desc];
+    for (int k = 0; k < 4; k++) begin
+      tile_x = (group % int'(s.groups_per_row)) * 2 + k % 2;
+      tile_y = (group / int'(s.groups_per_row)) * 2 + k / 2;
+      send_store(with_sample(tile_beat(OP_STORE, desc, tile_x, tile_y, 0), sample), 1, 2, 0,
+                 instruction, k == 3);
+    end
+  endtask
+
+  // Completion interval of instructions first .. first + count - 1, the first and last four left out
+  function automatic real stream_interval(string name, int first, int count, int fills_before);
+    real interval;
+    if (l2.fills != fills_before)
+      fail($sformatf("%s: %0d mask lines missed in the cache", name, l2.fills - fills_before));
+    if (!instruction_done.exists(first + 4) || !instruction_done.exists(first + count - 5)) begin
+      fail($sformatf("%s: the instructions did not all complete", name));
+      return 0.0;
+    end
+    interval = real'(instruction_done[first + count - 5] - instruction_done[first + 4])
+               / real'(count - 9);
+    $display("FIGURE %s %0.3f", name, interval);
+    if (interval * real'(LANES) / 32.0 > 1.0)
+      fail($sformatf("%s: %0.3f cycles an instruction, above %0d", name, interval, 32 / LANES));
+    return interval;
+  endfunction
+
+  // Single-channel 32-lane stores on resident lines of a cleared surface, queued back to back:
+  // first writes over 2 x 2 footprints, rewrites of those lines with a new group each instruction
+  // and with the same group again, and stores to one pixel. Every footprint store changes all
+  // eight pixels of its line, because each writes a sample that no store has written yet.
+  task automatic footprint_rates();
+    surface_t s;
+    real interval;
+    int first;
+    int tile;
+    int fills;
+
+    s = make_surface(FMT_R32, 3, 3, 64, 32, 1, 35'h1400, 35'h4_8000, 32'h0);
+    add_surface_image(s, memory_image::CLEARED);
+    configure(1, s);
+    set_ports(100, 100, 1, 4, 0, 100, 1, 4, 0);
+    warm_lines(1);
+    wait_idle();
+    core_steps(8);
+    set_ports(100, 100, 4, 4, 0, 100, 1, 4, 0);
+
+    first = 1000;
+    fills = l2.fills;
+    for (int group = 0; group < 32; group++)
+      footprint_instruction(1, group, 0, first + group);
+    wait_idle();
+    interval = stream_interval("footprint_first_write_interval_cycles", first, 32, fills);
+
+    first = 2000;
+    fills = l2.fills;
+    for (int group = 0; group < 32; group++)
+      footprint_instruction(1, group, 1, first + group);
+    wait_idle();
+    interval = stream_interval("footprint_rewrite_interval_cycles", first, 32, fills);
+
+    first = 3000;
+    fills = l2.fills;
+    for (int group = 0; group < 8; group++)
+      for (int sample = 2; sample < 8; sample++)
+        footprint_instruction(1, group, sample, first + group * 6 + sample - 2);
+    wait_idle();
+    interval = stream_interval("footprint_same_group_interval_cycles", first, 48, fills);
+
+    // Four beats on one pixel of a tile, the first on eight new samples
+    first = 4000;
+    fills = l2.fills;
+    for (int instruction = 0; instruction < 32; instruction++) begin
+      tile = 128 + instruction * 3;
+      for (int k = 0; k < 4; k++)
+        send_store(pixel_beat(OP_STORE, 1, tile % 16, tile / 16, 0, rng.range(0, 7), k == 0), 1, 2,
+                   0, first + instruction, k == 3);
+    end
+    wait_idle();
+    interval = stream_interval("one_pixel_store_interval_cycles", first, 32, fills);
   endtask
 
   // Directed sequences
@@ -1037,7 +1195,6 @@ module mslsu_tb;
   int sequence_cycle;
   longint sequence_first;
   int tile_cursor [2];
-  int flushes_answered = 0;
 
   function automatic int tile_x_of(int tile);
     return tile % surface_tiles_x(directed);
@@ -1744,7 +1901,62 @@ module mslsu_tb;
         end
       endcase
     end
+    unused_sample_codes();
     flush_and_compare();
+  endtask
+
+  // Surfaces of fewer than eight samples whose lines come from the L2 with codes in the samples
+  // they lack, at 0 and then at any value. On every pixel a store to sample 0 and then to sample 1
+  // is read back, then random stores and loads follow.
+  task automatic unused_sample_codes();
+    surface_t s;
+    request_beat_t b;
+    int samples_log2 [3];
+    int fragments_log2 [3];
+    int desc;
+    samples_log2 = '{1, 2, 1};
+    fragments_log2 = '{1, 1, 0};
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_idle();
+      for (int k = 0; k < 3; k++) begin
+        s = make_surface(FMT_R32, samples_log2[k], fragments_log2[k], 16, 4, 1,
+                         35'h5400 + 35'(phase * 64 + k * 16),
+                         35'h9_0000 + 35'((phase * 3 + k) * 256), rng.word());
+        add_surface_image(s, (phase == 0) ? memory_image::HIGH_ZERO : memory_image::HIGH_ANY);
+        configure(k, s);
+      end
+      for (int k = 0; k < 3; k++) begin
+        for (int tile = 0; tile < 8; tile++) begin
+          for (int pixel = 0; pixel < 8; pixel++)
+            for (int sample = 0; sample < 2; sample++) begin
+              b = empty_beat(OP_STORE, k, next_tag());
+              set_tile_lane(b, rng.range(0, LANES - 1), tile % 4, tile / 4, 0, pixel, sample);
+              send_store(b, 1, 2);
+            end
+          for (int sample = 0; sample < (1 << samples_log2[k]); sample++) begin
+            b = empty_beat(OP_LOAD, k, next_tag());
+            for (int lane = 0; lane < LANES; lane++)
+              set_tile_lane(b, lane, tile % 4, tile / 4, 0, lane, sample);
+            send(b);
+          end
+        end
+      end
+      for (int i = 0; i < 120; i++) begin
+        desc = rng.range(0, 2);
+        case (rng.range(0, 5))
+          0, 1: send_store(crowded_beat(OP_STORE, desc, rng.range(0, 3), rng.range(0, 1), 0), 1, 0);
+          2: send_store(pixel_beat(OP_STORE, desc, rng.range(0, 3), rng.range(0, 1), 0,
+                                   rng.range(0, 7), 1), 1, 0);
+          3: send(crowded_beat(OP_LOAD, desc, rng.range(0, 3), rng.range(0, 1), 0));
+          default: begin
+            b = tile_beat(OP_LOAD, desc, rng.range(0, 3), rng.range(0, 1), 0);
+            roughen(b, desc, 20);
+            send(b);
+          end
+        endcase
+      end
+    end
+    wait_idle();
   endtask
 
   // Surfaces whose mask lines share sets, so misses evict dirty lines
@@ -1840,7 +2052,105 @@ module mslsu_tb;
     random_surfaces(35'h8000, 35'h10_0000);
     set_ports(90, 90, 1, 12, 5, 90, 1, 10, 5);
     random_traffic(520, 6, 3, 3, 8, 10);
+    second_core(6);
     flush_and_compare();
+  endtask
+
+  // Another core writes one pixel of each of four lines into the L2 between this unit's fill and
+  // its flush, as that core's own flush would. The unit's write-backs must leave those pixels
+  // alone, and a fill after the unit's flush must bring them in.
+  task automatic second_core(int desc);
+    surface_t s;
+    descriptor_t d;
+    request_beat_t b;
+    int group_x;
+    int group_y;
+    int tile_x [4];
+    int tile_y [4];
+    logic [7:0] own [4];
+    int other [4];
+    logic [31:0] other_codes [4];
+    longint unsigned line [4];
+    longint unsigned index;
+    longint unsigned address;
+    logic [7:0] written;
+    logic [31:0] value;
+    int lane;
+
+    s = make_surface(FMT_R32, 3, 2, 32, 16, 1, 35'hC000, 35'h1E_0000, rng.word());
+    add_surface_image(s, memory_image::CLEARED);
+    wait_idle();
+    set_ports(100, 100, 1, 8, 0, 100, 1, 8, 0);
+    configure(desc, s);
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_idle();
+    wait_fabric_quiet();
+
+    // This unit writes some pixels of the four tiles of a group, which fills their lines
+    group_x = rng.range(0, 3);
+    group_y = rng.range(0, 3);
+    for (int t = 0; t < 4; t++) begin
+      tile_x[t] = group_x * 2 + t % 2;
+      tile_y[t] = group_y * 2 + t / 2;
+      line[t] = surface_line(s, tile_x[t], tile_y[t], 0);
+      other[t] = rng.range(0, 7);
+      do
+        own[t] = 8'(rng.range(1, 255)) & ~8'(1 << other[t]);
+      while (own[t] == 0);
+      b = empty_beat(OP_STORE, desc, next_tag());
+      lane = 0;
+      for (int pixel = 0; pixel < 8; pixel++)
+        if (own[t][pixel]) begin
+          set_tile_lane(b, lane, tile_x[t], tile_y[t], 0, pixel, random_sample(desc));
+          lane++;
+        end
+      send_store(b, 1, 2);
+    end
+    wait_idle();
+
+    // The other core's pixels and texels, as its flush left them in the L2 and the L1
+    d = model.descriptor(desc);
+    for (int t = 0; t < 4; t++) begin
+      index = line[t] - s.mask_base;
+      written = 8'(rng.range(1, 255));
+      other_codes[t] = rewrite_pixel(model.lines[line[t]][other[t]*32 +: 32], written, 8, 4);
+      for (int sample = 0; sample < 8; sample++)
+        if (written[sample]) begin
+          value = rng.word();
+          address = texel_address(d, index, int'(other_codes[t][4*sample +: 4]), other[t]);
+          l1_memory[address] = value;
+          model.note_foreign_write(line[t], other[t], other_codes[t], address, value);
+        end
+      l2.write_pixels(line[t], {8{other_codes[t]}}, 8'(1 << other[t]));
+    end
+
+    // After this unit's flush the L2 holds the pixels of both cores
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_flush_response("second core, first flush");
+    compare_l2_now("second core, first flush");
+    for (int t = 0; t < 4; t++)
+      if (l2.stored_line(line[t])[other[t]*32 +: 32] !== other_codes[t])
+        fail($sformatf("second core: pixel %0d of line 0x%0h lost the other core's codes at the flush",
+                       other[t], line[t]));
+
+    // After a second flush, loads of the other core's pixel miss and return its texels
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    for (int t = 0; t < 4; t++)
+      send(pixel_beat(OP_LOAD, desc, tile_x[t], tile_y[t], 0, other[t], 1));
+    wait_idle();
+
+    // Stores after that fill write back only this unit's pixels
+    for (int t = 0; t < 4; t++) begin
+      b = empty_beat(OP_STORE, desc, next_tag());
+      for (lane = 0; lane < 2; lane++)
+        set_tile_lane(b, lane, tile_x[t], tile_y[t], 0, rng.range(0, 7), random_sample(desc));
+      send_store(b, 1, 2);
+    end
+    send(empty_beat(OP_FLUSH, 0, next_tag()));
+    wait_flush_response("second core, second write-back");
+    compare_l2_now("second core, second write-back");
+    $display("SUMMARY second core: pixels %0d %0d %0d %0d of lines 0x%0h to 0x%0h written in the L2 between fill and flush",
+             other[0], other[1], other[2], other[3], line[0], line[3]);
   endtask
 
   // Stores, then stores and loads, on resident lines while the L1 answers late, so the reorder
@@ -1998,7 +2308,7 @@ module mslsu_tb;
 
     // The first beat is offered all through the reset and must wait for its release
     accepted_before = accepted_beats;
-    core_steps(5);
+    core_steps(8);
     if (accepted_beats != accepted_before)
       fail("a beat was taken while the core was in reset");
     @(posedge clk_core);
@@ -2041,7 +2351,7 @@ module mslsu_tb;
     forget_core_state();
     for (int d = 0; d < DESCRIPTORS; d++)
       surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
-    core_steps(4);
+    core_steps(8);
     @(posedge clk_core);
     #(core_period * 0.4);
     rst_core_n = 1'b1;
@@ -2134,7 +2444,108 @@ module mslsu_tb;
     core_reset_with_fill("sequence 16, core reset with a fill held", u, u, 0, 1);
     core_reset_with_fill("sequence 16, core reset with nothing outstanding", u, u, 2, 0);
     core_reset_with_fill("sequence 17, old and new fills to different lines", u, v, 1, 1);
+    core_reset_sweep();
     flush_and_compare();
+  endtask
+
+  // The first beat offered through a reset must be taken in the first cycle in which
+  // rf_req_ready is high, and ready must not rise before the third edge after the release
+  task automatic check_first_beat(string name, longint first_beat, longint release_cycle);
+    longint ready_cycle;
+    ready_cycle = -1;
+    while (ready_cycle < 0 && core_cycle < release_cycle + 100) begin
+      @(posedge clk_core);
+      if (rf_req_ready === 1'b1)
+        ready_cycle = core_cycle;
+      #(core_period * 0.1);
+    end
+    if (ready_cycle < 0) begin
+      fail($sformatf("%s: rf_req_ready stayed low for 100 cycles after the release", name));
+      return;
+    end
+    if (ready_cycle < release_cycle + 4)
+      fail($sformatf("%s: rf_req_ready high at edge %0d after the release, before the third edge had set it",
+                     name, ready_cycle - release_cycle));
+    core_step();
+    if (!accept_cycle.exists(first_beat) || accept_cycle[first_beat] != ready_cycle)
+      fail($sformatf("%s: the beat offered through the reset was not taken in the first cycle of rf_req_ready",
+                     name));
+  endtask
+
+  // rst_core_n at ten phases of clk_fabric, 100 ps apart, after each kind of sweep traffic. Each
+  // step uses lines of its own, because a core reset leaves the content of the dirty lines before
+  // it unknown. Every clock edge falls on an even picosecond, so a phase of an odd number of
+  // picoseconds never puts the reset on an edge of either clock, where the simulator's event order
+  // would decide what the ports do.
+  task automatic core_reset_sweep();
+    surface_t s;
+    request_beat_t b;
+    string name;
+    string port_state;
+    real phase;
+    longint release_cycle;
+    longint first_beat;
+    int accepted_before;
+    bit held;
+    int outstanding;
+    int tile_x;
+    int tile_y;
+    int layer;
+
+    cycle_limit = 150000;
+    for (int step = 0; step < 30; step++) begin
+      phase = 0.015 + 0.1 * real'(step / 3);
+      name = $sformatf("core reset %0.3f ns after a clk_fabric edge, %s", phase,
+                       sweep_kinds[step % 3]);
+      wait_idle();
+      wait_fabric_quiet();
+      s = make_surface(FMT_R32, 3, 2, 32, 16, 2, 35'hC800 + 35'(step * 256),
+                       35'h20_0000 + 35'(step * 8192), rng.word());
+      add_surface_image(s, (step % 2 == 0) ? memory_image::ANY_CODE : memory_image::SPARSE);
+      configure(0, s);
+      sweep_traffic(name, step % 3, 0, 0);
+      @(posedge clk_fabric);
+      #(phase);
+      held = l2_req_valid === 1'b1;
+      outstanding = l2.outstanding;
+      rst_core_n = 1'b0;
+      core_resets++;
+      core_step();
+      forget_core_state();
+      for (int d = 0; d < DESCRIPTORS; d++)
+        surfaces[d] = make_surface(0, 0, 0, 0, 0, 0, 0, 0, 0);
+      set_ports(100, 100, 4, 20, 0, 100, 2, 12, 0);
+
+      // A beat offered all through the reset, then traffic on the lines that the reset left known
+      first_beat = model.next_beat;
+      send(tile_beat(OP_LOAD, 0, 2, 3, 0));
+      configure(0, s);
+      for (int i = 0; i < 32; i++) begin
+        tile_x = rng.range(0, 7);
+        tile_y = rng.range(0, 7);
+        layer = rng.range(0, 1);
+        b = tile_beat(pick_op(30), 0, tile_x, tile_y, layer);
+        if (model.unknown.exists(surface_line(s, tile_x, tile_y, layer)))
+          continue;
+        if (b.op == OP_STORE)
+          send_store(b, 1, 0);
+        else
+          send(b);
+      end
+      accepted_before = accepted_beats;
+      core_steps(8);
+      if (accepted_beats != accepted_before)
+        fail($sformatf("%s: a beat was taken while the core was in reset", name));
+      @(posedge clk_core);
+      #(core_period * 0.4);
+      rst_core_n = 1'b1;
+      release_cycle = core_cycle;
+      check_first_beat(name, first_beat, release_cycle);
+      wait_idle();
+      port_state = held ? "held" : "empty";
+      $display("SUMMARY %s: port %s, %0d L2 transactions outstanding, %0d old requests taken after resets so far",
+               name, port_state, outstanding, l2.old_requests);
+    end
   endtask
 
   // Stores to fresh samples all over surfaces that share sets, so most misses evict a dirty line
@@ -2189,7 +2600,7 @@ module mslsu_tb;
     rst_fabric_n = 1'b0;
     $display("SUMMARY fabric reset asked with %s outstanding, asserted with %0d fills and %0d write-backs",
              wanted[want], fills_pending, writes_pending);
-    repeat (8)
+    repeat (10)
       fabric_step();
 
     // The L2 is ready in the first cycle after the release
@@ -2255,7 +2666,7 @@ module mslsu_tb;
     first_beat = model.next_beat;
     configure(3, new_surface);
     send(tile_beat(OP_LOAD, 3, new_tile_x, 0, 0));
-    core_steps(4);
+    core_steps(8);
     @(posedge clk_core);
     #(core_period * 0.4);
     rst_core_n = 1'b1;
@@ -2285,7 +2696,7 @@ module mslsu_tb;
     held = l2.requests.size() - first;
     #(fabric_period * 0.1);
     rst_fabric_n = 1'b0;
-    repeat (8)
+    repeat (10)
       fabric_step();
     @(posedge clk_fabric);
     #(fabric_period * 0.3);
@@ -2364,7 +2775,78 @@ module mslsu_tb;
     fabric_reset_event(2);
     dirty_traffic(40);
     fabric_reset_sequences();
+    fabric_reset_sweep();
     flush_and_compare();
+  endtask
+
+  // rst_fabric_n at twelve phases of clk_core, 100 ps apart, after each kind of sweep traffic.
+  // The flush that was cut must complete, every line must then be in the L2, and loads after it
+  // fill their lines again. The phases are odd picoseconds, as in the core reset sweep.
+  task automatic fabric_reset_sweep();
+    surface_t s [2];
+    string name;
+    string port_state;
+    real phase;
+    longint release_cycle;
+    longint ready_cycle;
+    bit held;
+    int outstanding;
+    int desc;
+
+    cycle_limit = 150000;
+    s[0] = make_surface(FMT_R32, 3, 2, 32, 16, 2, 35'hD000, 35'h30_0000, rng.word());
+    s[1] = make_surface(FMT_R32, 2, 2, 32, 16, 2, 35'hD080, 35'h31_0000, rng.word());
+    add_surface_image(s[0], memory_image::SPARSE);
+    add_surface_image(s[1], memory_image::ANY_CODE);
+    wait_idle();
+    configure(6, s[0]);
+    configure(7, s[1]);
+    for (int step = 0; step < 36; step++) begin
+      phase = 0.015 + 0.1 * real'(step / 3);
+      name = $sformatf("fabric reset %0.3f ns after a clk_core edge, %s", phase,
+                       sweep_kinds[step % 3]);
+      wait_idle();
+      wait_fabric_quiet();
+      sweep_traffic(name, step % 3, 6, 7);
+      @(posedge clk_core);
+      #(phase);
+      held = l2_req_valid === 1'b1;
+      outstanding = l2.outstanding;
+      rst_fabric_n = 1'b0;
+      repeat (10)
+        fabric_step();
+      set_ports(100, 100, 4, 20, 0, 100, 2, 12, 0);
+
+      // The L2 is ready from the first cycle after the release
+      @(posedge clk_fabric);
+      #(fabric_period * 0.3);
+      rst_fabric_n = 1'b1;
+      release_cycle = fabric_cycle;
+      ready_cycle = -1;
+      while (ready_cycle < 0 && fabric_cycle < release_cycle + 100) begin
+        @(posedge clk_fabric);
+        if (l2_rsp_ready === 1'b1)
+          ready_cycle = fabric_cycle;
+        #(fabric_period * 0.1);
+      end
+      if (ready_cycle < 0)
+        fail($sformatf("%s: l2_rsp_ready stayed low for 100 cycles after the release", name));
+      else if (ready_cycle < release_cycle + 4)
+        fail($sformatf("%s: l2_rsp_ready high at edge %0d after the release, before the third edge had set it",
+                       name, ready_cycle - release_cycle));
+
+      wait_idle();
+      wait_fabric_quiet();
+      compare_l2_now(name);
+      for (int i = 0; i < 6; i++) begin
+        desc = rng.range(6, 7);
+        send(random_tile_beat(OP_LOAD, desc, 7, 7, 1));
+      end
+      port_state = held ? "held" : "empty";
+      $display("SUMMARY %s: port %s, %0d L2 transactions outstanding, %0d resends so far",
+               name, port_state, outstanding, l2.resends);
+    end
+    wait_idle();
   endtask
 
   // Wide descriptor fields, drawn at random and then complemented, so every bit of every descriptor
