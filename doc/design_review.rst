@@ -5,7 +5,9 @@ Before design work, the architecture plan was checked against the
 requirements alone by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the area, pin, timing, clock and power
 budgets. Faults were reported only with a failing case. Later faults of the
-plan, found during implementation, are added the same way (R7 and R8). The
+plan, found during implementation, are added the same way (R7 and R8). A
+second reading of the plan against the requirements gave C1 to C4, which were
+then run on the design as it stood. The
 model checking of the mask cache protocol is reviewed the same way, and its
 faults are listed as M1 to M4. They were shown on the plan's write-buffer
 scheme, and their fixes are those of the implemented scheme, which the
@@ -175,6 +177,68 @@ specification and the MSLSU interface document.
        section), a store to a resident tile of set 0 and a flush in the next
        cycle, checking the L2 model's copy after the flush response and a
        load after it. The tile must be in set 0, where the walk starts.
+   * - C1
+     - Tile T is cleared. Core A stores pixel 0, core B pixel 1, each in its
+       own unit's copy of the line. A flushes, then B flushes. A write-back
+       replaces all 256 bits, so B's write returns pixel 0 to the clear code
+       although A's store and flush were acknowledged. The plan neither
+       merges write-backs nor forbids two cores one tile, and a testbench with
+       one unit cannot show it.
+     - high
+     - One dirty bit per pixel in each line and the pixel mask
+       ``l2_req_mask`` on every write-back; the L2 writes only the masked
+       pixels. The interface document allows one writer per pixel between
+       flushes and states how another core's pixels become visible.
+     - Mask cache unit test (mask of every write-back, L2 model that writes
+       masked pixels only); testbench run with a second core's write into
+       the L2 between the unit's fill and its flush.
+   * - C2
+     - ``rst_core_n`` falls alone while the L2 runs. The request FIFO is empty
+       with both pointers at 2, and slot 2 holds an old write-back of line X.
+       The combined reset reaches the fabric-side flops near a
+       ``clk_fabric`` edge, and their resets are synchronous, so the
+       synchronized write pointer can clear at one edge and the read pointer
+       at the next. For one cycle the FIFO looks full, and X's old mask is
+       sent over the newer one. A fabric reset can make the running core take
+       a stale fill the same way. RTL simulation clears every pointer on one
+       edge, and timing analysis does not check the asynchronous assertion.
+     - high
+     - A reset handshake on each side of the link: both sides stop, then
+       clear their pointers and words from a register of their own clock,
+       then run again once both have cleared. The other domain's reset and
+       phase arrive only through two-flop synchronizers. A request popped in
+       the three fabric cycles before the fabric side sees a core reset is
+       handled like the one in the port register (interface document).
+     - L2 link model with the handshake (both resets at any time, six broken
+       variants caught); link unit test with each reset swept in 50 ps steps
+       over a period of the other clock, short and long pulses, and RTL
+       assertions that no pointer clears while the other side runs and no
+       side pushes or pops while stopped; testbench core and fabric reset
+       runs swept over 10 and 12 phases.
+   * - C3
+     - Rewriting stores over 2 x 2 tiles in row order use banks 0, 1, 1, 0.
+       If every rewritten line went into the four-entry write buffer, beat 0's
+       entry could not drain while beat 3 reads bank 0, and beat 4 would wait
+       in F2: five cycles an instruction.
+     - medium
+     - Already handled by the fix of M1: a line is written straight into
+       its bank when T3 reads the other one, so at most two entries are used
+       on this footprint. No change.
+     - Mask cache unit phases over 2 x 2 footprints, first writes and
+       rewrites, new and repeated groups, and one-pixel streams: 1.000
+       cycle per beat each (a two-entry buffer gives 1.16 to 1.24 and fails);
+       testbench throughput phase of the 2 x 2 footprint on a cleared surface.
+   * - C4
+     - A surface of 2 samples and 2 fragments still has eight codes a pixel.
+       With samples 0 and 1 cleared and samples 2 to 7 left at 0, a store to
+       sample 0 finds slot 0 taken and uses slot 1, and a store to sample 1
+       finds no free slot and overwrites it. The plan does not say what the
+       unused codes hold or that the allocator ignores them.
+     - medium
+     - Specified: samples at or above the sample count take no part in the
+       rewrite and are never changed. The allocator already ignored them.
+     - Mask rewrite unit cases with those codes at 0 and random; testbench
+       runs on surfaces of 2 and 4 samples whose fills hold such codes.
 
 The models also show that the other rules of the implemented scheme are each
 needed: the D4 order of W, write buffer and bank, the R5 forward, the direct

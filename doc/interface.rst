@@ -281,6 +281,10 @@ L2 link (north edge, clk_fabric)
      - 35
      - out
      - mask line address in 32-byte units
+   * - ``l2_req_mask``
+     - 8
+     - out
+     - write-back: bit p set writes pixel p of the line; 0 for fills
    * - ``l2_req_data``
      - 256
      - out
@@ -306,7 +310,7 @@ L2 link (north edge, clk_fabric)
      - in
      - fill: the line; ignored for write-backs
 
-The request group has 296 pins and the response group 261. The clock, reset
+The request group has 304 pins and the response group 261. The clock, reset
 and test pins (38) are on the south edge.
 
 Operations
@@ -519,7 +523,10 @@ sample count, F the fragment count and c[s] the old code of sample s:
    so every sample sharing that fragment takes the new value. A written
    sample with c[s] of 8 or above takes slot F - 1.
 
-Samples at or above S are never changed. A code from F to 7, which only a
+Samples at or above S take no part in any step. Their codes occupy no slot
+and block no keep, whatever they hold, and they are never changed. A surface
+with 2 samples may therefore come from software with code 0 in samples 2 to
+7, and its samples 0 and 1 still get slots 0 and 1. A code from F to 7, which only a
 corrupt mask line can hold, is an ordinary fragment: a written sample may keep
 it, a load reads it, and it is never a free slot. The same rules apply when
 software sets more fragments than samples. Each store lane writes its texel at
@@ -552,8 +559,14 @@ at 0. The L1 answers every request exactly once with its id, in any order,
 and keeps the order of requests to one address. Store responses are
 acknowledgements.
 
-The L2 link carries fills (``l2_req_write`` 0) and write-backs (1) of whole
-mask lines. There are at most four transactions outstanding and at most one
+The L2 link carries fills (``l2_req_write`` 0) of whole mask lines and
+write-backs (1) of the pixels that this unit changed. The cache keeps a dirty
+bit for each of the eight pixels of a line. A store tile-beat sets the bit of
+every pixel in which its rewrite changed at least one code, and a fill clears
+all eight. A write-back sends the whole cached line on ``l2_req_data`` with the
+eight bits on ``l2_req_mask``, and the L2 must write bits ``[p * 32 +: 32]``
+only where bit p is set, leaving the other pixels of its copy as they are. A
+line with no bit set is clean and is never written back. There are at most four transactions outstanding and at most one
 fill. Every request gets exactly one response with its id and write flag. The
 L2 may answer requests to different lines in any order. For requests to one
 line it must perform them and return their responses in request order, so a
@@ -562,6 +575,16 @@ never writes back a line while a fill of that line is outstanding. A response
 whose id and write flag match no waiting transaction is ignored, and the
 transaction it was meant for then waits for ever, so the L2 must never send
 one.
+
+**Several cores on one surface.** Each shader core has its own unit and
+cache, so two units can hold the same mask line. The pixel mask lets them
+write different pixels of one tile: unit A's write-back of pixel 0 and unit
+B's write-back of pixel 1 both survive, in either order. Two rules remain for
+software. Between two flushes, at most one core may write a given pixel, since
+the later write-back of that pixel wins whole. A core sees pixels that another
+core has written only through a fill that follows the writer's flush, so a
+reader that may still hold the line must flush first, which also invalidates
+its cache.
 
 Order and collisions
 --------------------
@@ -663,9 +686,13 @@ reset: it keeps counting the L2 transactions that are still outstanding and
 drops their responses, with ``l2_rsp_ready`` working as usual. A request
 already offered on ``l2_req`` stays until the L2 takes it and is counted as
 well, and a write-back that reaches the L2 this way still changes its line.
-Requests still in the crossing FIFOs never reach the L2. The first L2 request
-after the release waits until that count is zero, so no response from before
-the reset can reach the cache, and L2 ids start again from 0. A fabric reset
+The fabric side learns of the core reset through a synchronizer, so for up to
+three ``clk_fabric`` cycles after ``rst_core_n`` falls it may still take a
+request from the crossing FIFO and send it. Such a request is counted and
+handled like the one in the port register. Later requests in the FIFO never
+reach the L2. The first L2 request after the release waits until that count
+is zero, so no response from before the reset can reach the cache, and L2 ids
+start again from 0. A fabric reset
 in that time clears the count and ends the dropping.
 
 **rst_fabric_n alone** empties the fabric side and both crossing FIFOs, and
@@ -677,6 +704,16 @@ and a miss or a flush waits until its transactions are answered. The L2 keeps
 its data over the reset. The L2 may see a transaction twice: a resent fill is
 answered as any fill, and a resent write-back may be performed twice, which is
 harmless because every later transaction of that line is resent after it.
+
+**The crossing FIFOs at a reset.** Both sides of the L2 link first stop
+pushing and popping, then clear their FIFO pointers and words, and run again
+once both have cleared and both resets are released. Each side learns of the
+other's reset and phase through two-flop synchronizers, so no FIFO pointer is
+ever cleared while the other side of that FIFO still uses it. On an idle link
+the first L2 request after a release leaves 17 to 19 ns after ``rst_core_n``
+rises, or 19 to 22 ns after ``rst_fabric_n`` rises. Each reset pin must stay
+asserted for at least 8 cycles of ``clk_core``, the slower clock (9.4 ns), so
+that the other domain sees it.
 
 **First cycle after a reset.** ``rf_req_ready`` and ``l1_rsp_ready`` rise at
 the earliest on the third rising edge of ``clk_core`` after ``rst_core_n``

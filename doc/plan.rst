@@ -193,8 +193,11 @@ line address is ``{line[6:1], line[1] ^ line[0]}`` and its tag is
 ``line[34:7]``. Set bit 0 selects the data bank. Because tiles are stored in
 2 x 2 groups, horizontally and vertically adjacent tiles fall in different
 banks. The tags of all four ways are read from two 128x64 macros at the end
-of F2 and compared in T3. Valid and dirty bits (512 each) and the pseudo-LRU
-state (128 x 3 bits) are flops, so a reset or a flush clears them at once.
+of F2 and compared in T3. The valid bits (512), the dirty bits (eight a
+line, one for each pixel) and the pseudo-LRU state (128 x 3 bits) are flops,
+so a reset or a flush clears them at once. A write-back carries the line's
+eight dirty bits as its pixel mask, so the L2 keeps the pixels that another
+core has written into the same tile.
 
 A beat captured from F2 at the end of cycle c is in T3 in cycle c + 1, in D4
 in c + 2, in R5 in c + 3, and on the A6 input and in W in c + 4. Config and
@@ -212,10 +215,13 @@ the first of these ways that applies:
    cycle (direct write);
 3. into the lowest-numbered free entry of the four-entry write buffer.
 
-W sets the way's dirty bit in each case. Loads, and stores that change
+W sets the dirty bits of the pixels whose codes the store changed, in each
+case. The allocators flag those pixels beside their new codes, and R5
+registers the flags, so no 256-bit compare follows the rewrite. Loads, and stores that change
 nothing, write nothing. While the two banks alternate, T3 mostly reads the
 other bank, so most lines go straight into their bank. In a 2 x 2 footprint
-(banks 0, 1, 1, 0) half the stores pass through the buffer, and in a stream
+(banks 0, 1, 1, 0) half the stores pass through the buffer and drain in the
+cycles in which T3 reads the other bank, so at most two entries are in use, and in a stream
 that stays in one bank every new line does.
 
 T3 reads its bank for every load or store unless the line is in the buffer,
@@ -264,6 +270,10 @@ in one cycle. The withdrawn shape had the same limit. Measured on the RTL:
    * - first writes over 2 x 2, 1 x 4 and 4 x 1 footprints
      - 1.000
      - mask cache unit and top level
+   * - first writes and rewrites over 2 x 2 footprints, a new group each
+       instruction or the same group again
+     - 1.000
+     - mask cache unit
    * - one bank, 16 lines in turn, 256 beats
      - 1.741
      - mask cache unit
@@ -318,7 +328,7 @@ The link crosses the clocks through two four-deep asynchronous FIFOs with
 Gray-coded pointers and two-flop synchronizers (``mslsu_sync``). The FIFO
 words are read only under the synchronized pointers. The core side keeps
 every L2 transaction until its response arrives, in four retention entries: a
-fill by its address, a write-back with its data. The id is the entry number,
+fill by its address, a write-back with its data and pixel mask. The id is the entry number,
 used in order 0, 1, 2, 3, 0, and the cache's request is taken when the next
 entry in that order is free. ``writes_pending`` covers every waiting
 write-back, sent or not, and a fill is returned as a one-cycle pulse with the
@@ -327,20 +337,40 @@ fabric side sends requests in the order the core side took them, at most one
 every two fabric cycles. The port behaviour, the reset rules and the rule on
 fills and write-backs of one line are in the MSLSU interface document.
 
-The FIFOs are reset by either reset, released through each domain's own
-synchronizer. Everything else is reset by its own domain only.
+Each side of the link has a reset handshake (``mslsu_l2_handshake``) with four
+phases in Gray code: running, stopped, clearing and released. The core side
+leads. It stops when its synchronizers show either reset, moves to clearing
+once the fabric side shows stopped, to released once the fabric side shows
+clearing and neither reset is seen, and to running once the fabric side shows
+released. The fabric side takes each phase from its synchronizer of the core
+side's phase. A side pushes and pops only while running, clears its pointers
+and FIFO words only from its own clearing register, and holds its copy of the
+other side's pointer at zero while clearing and released. Every signal from
+the other domain passes a two-flop synchronizer, so inside each domain every
+FIFO flop is cleared by a register of its own clock, a timed path. The plan's
+FIFO reset by the AND of both pins did not have this: one side could clear its
+pointers an edge before the other and send a stale word (review item C2).
 
-- ``rst_core_n`` alone clears the core side and both FIFOs, and ids restart
-  at 0. The fabric side sees the link reset while its own domain runs. It
-  keeps its port register until the L2 takes it and keeps counting the
-  transactions that the L2 holds, drops every response until the count is
-  zero, and holds the request FIFO for as long. Holding and dropping must end
-  together, or the first new fill loses its response.
-- ``rst_fabric_n`` alone clears the fabric side, both FIFOs and the fabric
-  side's count. The core side keeps every entry and sends nothing while the
-  link reset is low. It may still take requests into free entries. After the
-  release it resends every waiting entry, oldest first with its original id,
-  then continues with new ones.
+- ``rst_core_n`` alone clears the core side, and ids restart at 0. The fabric
+  side keeps its port register until the L2 takes it and keeps counting the
+  transactions that the L2 holds. It may pop up to three more requests in
+  the fabric cycles before its synchronizer shows the reset, and counts
+  those too. It drops every response until the count is zero, and holds the
+  request FIFO for as long. Holding and dropping must end together, or the
+  first new fill loses its response.
+- ``rst_fabric_n`` alone clears the fabric side and its count. The core side
+  keeps every entry, rewinds its sender while the FIFOs clear, and may still
+  take requests into free entries. After the handshake it resends every
+  waiting entry, oldest first with its original id and pixel mask, then
+  continues with new ones.
+- A fabric side that sees a reset while running or released stays stopped
+  and shows a reset to the core side until the next round has cleared the
+  FIFOs.
+
+The handshake delays the first L2 request after a release by about six core
+and three fabric cycles (core reset) or six of each (fabric reset). The L2
+link model checks the handshake with both resets at any time and finds no
+stale word popped as a request or a fill, and no deadlock.
 
 Memories
 --------
@@ -420,8 +450,9 @@ Clocks and resets
 -----------------
 
 ``clk_core`` clocks everything but the fabric side of the L2 link, which runs
-on ``clk_fabric``. The only crossings are the two FIFOs and the reset
-synchronizers. Crossing paths are constrained with
+on ``clk_fabric``. The only crossings are the two FIFOs, the reset
+synchronizers and the synchronizers of the link's reset handshake (phase and
+reset seen, each way). Crossing paths are constrained with
 ``set_max_delay -datapath_only`` of 1.0 ns.
 
 Every ``ready`` and ``valid`` output is gated by its domain's reset, which

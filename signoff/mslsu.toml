@@ -43,7 +43,18 @@ model = ["models/fakeregfile_64x64.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_l2_link.u_request_fifo.wr_gray", "u_l2_link.u_request_fifo.rd_gray", "u_l2_link.u_response_fifo.wr_gray", "u_l2_link.u_response_fifo.rd_gray"]
-reason = "Gray-coded pointers of the two mslsu_async_fifo, each bit through a two-flop mslsu_sync"
+gated_by = ["u_l2_link.u_core_handshake.phase", "u_l2_link.u_fabric_handshake.phase"]
+reason = "Gray-coded pointers of the two mslsu_async_fifo, each bit through a two-flop mslsu_sync, whose copy is held at zero by the reset handshake's phase while the FIFOs clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_l2_link.u_core_handshake.phase", "u_l2_link.u_fabric_handshake.phase"]
+reason = "Gray-coded phase of the reset handshake of the L2 link (one bit changes a step), each side's through a two-flop mslsu_sync of the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stages", "u_l2_link.u_fabric_handshake.g_follow_shown.shown"]
+reason = "a reset seen by one side of the L2 link, shown to the other through a two-flop mslsu_sync: the core's synchronized reset, and the fabric side's reset or stay-stopped register"
 
 [[crossing]]
 scheme = "qualified"
