@@ -21,7 +21,7 @@ proc snap {value step} {
 set regions {west front data back east north}
 set ::region_patterns {
     west  {u_front_end.u_request_skid.* u_back_end.u_return_path.u_port.*}
-    north {u_l2_link.* u_link_core_reset.* u_link_fabric_reset.* u_fabric_reset.*}
+    north {u_l2_link.* u_fabric_reset.*}
     front {u_front_end.* u_mask_cache.u_tags.* u_core_reset.*}
     east  {u_back_end.u_l1_request.* u_back_end.u_reorder_buffer.* u_back_end.u_store_queue.*}
     data  {u_mask_cache.*}

@@ -13,7 +13,10 @@ MODELS := l2_link mask_pipeline
 l2_link_MUTANTS := \
 	1:deadlock|new_request_served_before_an_old_one \
 	2:response_from_before_a_core_reset \
-	3:deadlock
+	3:deadlock \
+	4:FIFO_pointer_cleared_while_the_other_side_runs \
+	5:FIFO_pointer_cleared_while_the_other_side_runs \
+	6:deadlock|FIFO_pointer_cleared_while_the_other_side_runs
 mask_pipeline_MUTANTS := \
 	1:R5_took_bank_data_that_T3_did_not_read|stale_mask_line|latest_mask_line_is_held \
 	2:write_buffer_full|stale_mask_line|latest_mask_line_is_held \
