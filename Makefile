@@ -60,7 +60,11 @@ check-floorplan: $(FLOW_WORK)/place.done
 early: $(FLOW_WORK)/place.done
 	signoff run signoff/mslsu.toml --early $(PLACED)/3_place.def --out build/signoff/early
 
-# Layout picture
+# Layout pictures, placed and routed
+doc/layout.png: $(FLOW_WORK)/final.done
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED)/6_final.def LAYOUT_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit flow/layout_image.tcl
+
 doc/layout_placed.png: $(FLOW_WORK)/place.done
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED)/3_place.def LAYOUT_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit flow/layout_image.tcl
@@ -77,10 +81,12 @@ check-final: final
 	python3 scripts/check_memory_map.py $(FINAL_NETLIST)
 
 # Whole build and sign-off, outside CI
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: final check-vt check-memory-map check-final reset-x
+signoff: final doc/layout.png check-vt check-memory-map check-final reset-x
 	$(MAKE) scan-shift SCAN_DEF=$(FLOW_WORK)/results/asap7/mslsu/base/6_final.def SCAN_DIR=build/sim/scan_final
-	signoff run signoff/mslsu.toml --out build/signoff/full
+	signoff run signoff/mslsu.toml --out build/signoff/full $(SIGNOFF_ARGS)
 
 # Protocol models, outside CI
 .PHONY: model
