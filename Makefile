@@ -85,7 +85,8 @@ check-final: final
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final doc/layout.png check-vt check-memory-map check-final reset-x
-	$(MAKE) scan-shift SCAN_DEF=$(FLOW_WORK)/results/asap7/mslsu/base/6_final.def SCAN_DIR=build/sim/scan_final
+	$(MAKE) scan-shift SCAN_DEF=$(FLOW_WORK)/results/asap7/mslsu/base/6_final.def \
+	  SCAN_CHAINS=$(FLOW_WORK)/results/asap7/mslsu/base/4_scan_chains.txt SCAN_DIR=build/sim/scan_final
 	signoff run signoff/mslsu.toml --out build/signoff/full $(SIGNOFF_ARGS)
 
 # Protocol models, outside CI

@@ -29,8 +29,8 @@ proc leaf_of {inst} {
 }
 
 # Chains as stitched
-set listing_file $::env(RESULTS_DIR)/scan_chains.txt
-set listing [open $listing_file]
+# Placement's listing stays as it is, for the checks of the placed design, and the new order goes to its own.
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt]
 set header ""
 set indices {}
 while {[gets $listing line] >= 0} {
@@ -81,7 +81,7 @@ proc output_net {inst} {
     return $net
 }
 
-set listing [open $listing_file w]
+set listing [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
 puts $listing $header
 set steps_before 0
 set steps_after 0
