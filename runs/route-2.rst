@@ -1,9 +1,10 @@
 Route 2: scan chains in order, and a clean route
 =================================================
 
-This run takes the netlist of "Placement 2" and "Route 1" (synthesized from commit ef74093, bit for bit) through
-the whole flow again with the scripts of commits b2115b6 and e0027a5, 4 threads, and hands the routed layout to
-the layout and timing checks of sign-off. It decided the cause of the congestion of "Route 1": the scan chains,
+This run takes the synthesized netlist of commit b3d7150, whose RTL is that of "Placement 2" and "Route 1",
+through the whole flow again with the scripts of commits b2115b6 and e0027a5, 4 threads, and hands the routed
+layout to the layout and timing checks of sign-off. It is not the same netlist bit for bit: the floorplan counts
+13,976.5 um2 of cells with scan flops (core 167.076 x 250.560 um) where "Route 1" counted 14,199.4. It decided the cause of the congestion of "Route 1": the scan chains,
 not the floorplan.
 
 Cause
