@@ -493,6 +493,13 @@ sqrt(41,809 / 1.5) = 167.0 um, snapped to 166.968 x 250.560 um (3,092 sites,
 928 rows), and the die is 171.288 x 254.880 um with a 2.16 um margin (run
 record "Placement 1", section Floorplan).
 
+The netlist of the frozen RTL (see `RTL freeze`_) has 99,998 cells with
+25,151 registers, whose cells take 17,084.9 um2 with scan flops, so the core is
+(17,084.9 + 8,212.9) / 0.53 = 47,731.6 um2. The width sqrt(47,731.6 / 1.5) =
+178.4 um snaps to a core of 178.362 x 267.570 um (3,303 sites, 991 rows,
+47,724.3 um2), and the die is 182.682 x 271.890 um (49,669.4 um2) with the
+2.16 um margin. The utilization measured at the floorplan is 53.0%.
+
 From west to east the regions are bands over the full height below the north
 band. Each width comes from the region's cell area at one common density and
 its macro footprints with halos, and the widths add up to the core width:
@@ -503,38 +510,46 @@ its macro footprints with halos, and the widths add up to the core width:
    * - region
      - first estimate (um)
      - first netlist (um)
+     - frozen netlist (um)
      - contents
    * - west band
      - 10
      - 7.3
+     - 6.6
      - RF input, skid and output flops only, fenced, on M4 and M6 pins over
        the full height
    * - front end
      - 28
      - 41.3
+     - 60.3
      - descriptor table, pack converters, tile address, tag macros (MY,
        pins east) and tag compare
    * - data block
      - 56
      - 57.9
+     - 55.9
      - bank 0 above bank 1; low macros MY (pins east), high macros R0 (pins
        west), facing a channel of about 22 um that holds D4, R5 and the
        write buffer
    * - back end
      - 18
      - 6.9
+     - 6.2
      - A6 address, reorder-buffer control, unpack converters
    * - east
      - 38
      - 53.6
+     - 49.4
      - store-data queue column (R0, pins west) and reorder-buffer column
        (MY, pins east), 112 um tall in the middle of the height, the L1
        request queue above and below them, L1 port flops at the east edge
 
-The first netlist's regions come out at a common cell density of 46.0%, with
+The first netlist's regions come out at a common cell density of 46.0%, and
+the frozen one's at 47.2%, its front end wider for the per-pixel dirty bits
+beside the tag macros, with
 each macro input counted as five hold buffers (the fakeram inputs need them at
 every corner) and each interface port as one buffer. The north band is
-25.9 um high and holds every ``clk_fabric`` register (the L2 FIFOs, the
+25.9 um high (28.1 um for the frozen netlist) and holds every ``clk_fabric`` register (the L2 FIFOs, the
 fabric-side logic and the fill and write-back buffers), on M5 and M7 pins.
 Clock, reset and test pins and the scan pins of the 14 ``clk_core`` chains are
 on the south edge near the middle. The scan pins of the two ``clk_fabric``
@@ -559,25 +574,25 @@ Pins per edge:
      - RF request 654, RF response 283
      - 937
      - M4, M6
-     - 250.6
-     - 0.27
+     - 267.6
+     - 0.29
    * - east
      - L1 request 577, L1 response 264
      - 841
      - M4, M6
-     - 250.6
-     - 0.30
+     - 267.6
+     - 0.32
    * - north
-     - L2 request 296, L2 response 261, fabric scan 4
-     - 561
+     - L2 request 304, L2 response 261, fabric scan 4
+     - 569
      - M5, M7
-     - 167.0
-     - 0.30
+     - 178.4
+     - 0.31
    * - south
      - clocks, resets, test and core scan 34
      - 34
      - M5, M7
-     - 167.0
+     - 178.4
      - placed near the middle
 
 On two layers each pin gets about twice the mean pitch on its own layer,
@@ -681,3 +696,31 @@ the plan's scheme, in which R5 always writes the buffer. The pipeline model
 was then rewritten to the implemented scheme and checks it after the fact.
 Each of its rules, broken, gives a counterexample, which is a testbench
 sequence in that document.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1f363ff, the last change to ``rtl/`` (the L2
+link's pixel mask port and reset handshake). Its netlist sets the outline
+above, which joins the limits as the goal on ``die_area_um2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 178.362
+     - 267.570
+     - 47,724.3
+   * - die
+     - 182.682
+     - 271.890
+     - 49,669.4
+
+The utilization at the floorplan is 53.0% and the aspect ratio 1.500. A later
+change to the RTL needs a reason from a report, a review item or a failing
+test, and is recorded in its commit message and in the run records.
+
