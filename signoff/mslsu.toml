@@ -53,7 +53,7 @@ reason = "Gray-coded phase of the reset handshake of the L2 link (one bit change
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stages", "u_l2_link.u_fabric_handshake.g_follow_shown.shown"]
+from = ["u_core_reset.stages", "u_l2_link.u_fabric_handshake.shown"]
 reason = "a reset seen by one side of the L2 link, shown to the other through a two-flop mslsu_sync: the core's synchronized reset, and the fabric side's reset or stay-stopped register"
 
 [[crossing]]
