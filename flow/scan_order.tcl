@@ -125,8 +125,9 @@ foreach index $indices {
     }
 
     # Stitching
-    # A buffer that repair put on a shift wire is left behind without a load and goes below.
-    set source [port_net scan_in\[$index\]]
+    # The chain starts from the net that feeds its first flop now, behind the port's buffer. A buffer that repair
+    # put on a shift wire is left behind without a load and goes below.
+    set source [[[lindex $members($index) 0] findITerm SI] getNet]
     foreach inst $ordered {
         set input [$inst findITerm SI]
         $input disconnect
@@ -162,7 +163,7 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
         }
         set net [[$inst findITerm Y] getNet]
