@@ -101,6 +101,7 @@ equiv-place: $(FLOW_WORK)/place.done
 	python3 scripts/netlist_without.py $(EQ_PLACE_DIR)/placed.v --ports scan_out --cells 'TAPCELL*' -o $(EQ_PLACE_DIR)/in/mslsu.v
 	gatesyn ref --top mslsu $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(EQ_PLACE_DIR)/in/ref.v \
 		--findings $(EQ_PLACE_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_PLACE_DIR)/ref.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQ_PLACE_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/mslsu.v', 'in/ref.v.boxes']"; \
@@ -116,6 +117,7 @@ equiv-place: $(FLOW_WORK)/place.done
 	  echo "reset: {rst_core_n: 0, rst_fabric_n: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  echo "unset_registers: chosen_after_reset"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
