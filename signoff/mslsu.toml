@@ -1,10 +1,10 @@
 include = "signoff/mslsu.limits.toml"
 design = "design.json"
 
-# The timing audit traces each of the 2,373 ports on its own, before and after the exceptions. On the first
-# clean route it had done 3,877 of those 4,746 searches at the slow corner when the 60 minutes that patience 3
-# allows ran out.
-patience = 6
+# The timing audit traces each of the 2,373 ports on its own, before and after the exceptions. On the frozen
+# netlist it took 16 minutes to start and then about 58 of those 4,746 searches a minute at the slow corner,
+# some 100 minutes in all, too close to the 120 that patience 6 allows.
+patience = 12
 
 [files]
 synth = "build/final/mslsu_synth.v"
