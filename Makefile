@@ -60,13 +60,9 @@ check-floorplan: $(FLOW_WORK)/place.done
 early: $(FLOW_WORK)/place.done
 	signoff run signoff/mslsu.toml --early $(PLACED)/3_place.def --out build/signoff/early
 
-# Layout pictures, placed and routed
+# Layout picture of the routed block
 doc/layout.png: $(FLOW_WORK)/final.done
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED)/6_final.def LAYOUT_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -exit flow/layout_image.tcl
-
-doc/layout_placed.png: $(FLOW_WORK)/place.done
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED)/3_place.def LAYOUT_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit flow/layout_image.tcl
 
 # Flow through global placement, as CI runs it

@@ -14,7 +14,8 @@ placement-2, start           2026-12-20 8ea1974      detailed placement -32.0 / 
 placement-2                  2026-12-20 ef74093      detailed placement -14.6 / +75.9   -14.6 / 0       not checked 0.098     not routed 15,568 um2 100,500
 route-1, tree                2026-12-20 ef74093      clock tree, repair +7.3 / +42.2    0 / 0           +10.0       -         not routed 25,721 um2 -
 route-1                      2026-12-20 ef74093      detailed route (1) -198.3 (both)   -74,270 (both)  -29.2       883,434   876,508    17,293 um2 116,922
-route-2
+route-2                      2026-12-20 e0027a5      final, sign-off    +79.1 (both)    0 (both)        +6.3        0         0          16,023 um2 -
+release-2                    2026-12-20 fc7bdf5      sign-off (part)    +62.1 (both)    0 (both)        +4.2        0         0          -          122,016
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -27,3 +28,7 @@ unfinished layout (``runs/route-1.rst``).
 
 The route-2 row is the same netlist with the scan chains in serpentine and clock leaf order; its slacks, hold
 and area are sign-off's on the routed layout (``runs/route-2.rst``), and the cell area is sign-off's figure.
+
+The release-2 row is the frozen RTL built from a clean checkout by ``make signoff``; its slacks and hold are
+sign-off's, extracted, at the slow and fast corners, and its cell count is the routed netlist's. Its sign-off run
+was stopped before the timing audit had finished (``runs/release-2.rst``).
