@@ -79,7 +79,13 @@ The goals were judged in a run of their own on the same checkout (``--only bench
     PASS  goals        2 of 2 items passed
     figures: bench_lanes=8 bench_instruction_interval_cycles=4 bench_hit_latency_cycles=8 lane_throughput_ratio=1
 
-@@AUDIT@@
+The timing audit that the clocks, sdc, constrained and exceptions checks share started 16 minutes into the
+timing sessions, wrote the constraints as read, and then traced each of the 2,373 ports on its own at the slow
+corner of each mode, once before and once after the exceptions (4,760 searches a mode). It ran at 27 to 58
+searches a minute and stalled for minutes on single ports. The run was stopped at 09:58, 93 minutes into the
+audit, to end the working session: ``func`` had done 3,974 of its searches and ``scan_shift`` 4,166. Those four
+checks, and the record check that comes at the end of a whole run, therefore have no verdict, and they are
+listed in ``signoff/pending``. The sign-off configuration now allows the audit 240 minutes (``patience`` 12).
 
 Setup and hold on extracted parasitics, in ps:
 
@@ -99,7 +105,11 @@ are estimates. The DRC deck ran on 107 of the die's 532 windows, and the 61,447 
 blocks break too were not judged. Gate simulation passed all twelve runs on both netlists from four starts; the
 failure of route-1 was a testbench in mid-edit in the working tree, which a clean checkout avoids.
 
-The mutant check's survivors are the six of ``runs/mutants-1.rst``, each argued there.
+The mutant check caught 26 of 30 and 18 of 20. Its six survivors are the same mutations that
+``runs/mutants-1.rst`` argues one by one: the request FIFO's full compare, a dead pairwise compare of the tile
+split, the miss handler's ``start`` and its case match, the reorder buffer's write clock, and the store-data
+queue index advanced by loads. The draw follows the netlist, so the store merge survivor of that record was not
+drawn this time.
 
 Not checked
 -----------

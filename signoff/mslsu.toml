@@ -2,8 +2,8 @@ include = "signoff/mslsu.limits.toml"
 design = "design.json"
 
 # The timing audit traces each of the 2,373 ports on its own, before and after the exceptions. On the frozen
-# netlist it took 16 minutes to start and then about 58 of those 4,746 searches a minute at the slow corner,
-# some 100 minutes in all, too close to the 120 that patience 6 allows.
+# netlist it took 16 minutes to start and had done 3,974 of its 4,760 searches at the slow corner of func 93
+# minutes later (run release-2), so it needs more than the 120 minutes that patience 6 allows.
 patience = 12
 
 [files]
