@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
             set unbuffered 1
         }
     }
-    if {!$unbuffered || [llength [$net getITerms]] == 0} {
+    if {!$unbuffered} {
         continue
     }
     set box [$bterm getBBox]
