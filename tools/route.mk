@@ -53,3 +53,30 @@ $(FLOW_WORK)/final.done: $(ROUTE_KEYS)/final.key
 	cp $(ROUTE_RESULTS)/6_final.def build/final/mslsu.def
 	cp $(ROUTE_RESULTS)/6_final.gds build/final/mslsu.gds
 	touch $@
+
+# Hand-off views of the routed block
+# A timing view a corner, each in a session of its own, then the abstract, netlist, parasitics, GDS,
+# constraints and memory map beside them.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS = SS TT FF
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/handoff.done
+
+$(HANDOFF_DIR)/handoff.done: $(FLOW_WORK)/final.done flow/handoff.tcl flow/memory_map.csv constraints/func.sdc \
+	  constraints/scan_shift.sdc scripts/check_handoff.py
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/views
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ROUTED_ODB=$(ROUTE_RESULTS)/6_final.odb ROUTED_SPEF=$(ROUTE_RESULTS)/6_final.spef \
+	  HANDOFF_SDC=constraints/func.sdc \
+	  laypnr -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/views/$$corner.log 2>&1 || \
+	  { tail -20 $(HANDOFF_DIR)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(ROUTE_RESULTS)/6_final.v $(HANDOFF_DIR)/mslsu.v
+	cp $(ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/mslsu.spef
+	cp $(ROUTE_RESULTS)/6_final.gds $(HANDOFF_DIR)/mslsu.gds
+	cp $(ROUTE_RESULTS)/4_scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt
+	cp constraints/func.sdc constraints/scan_shift.sdc flow/memory_map.csv $(HANDOFF_DIR)/
+	python3 scripts/check_handoff.py $(HANDOFF_DIR)
+	touch $@
