@@ -5,6 +5,9 @@
 set -eu
 key=$1
 shift
+for file in "$@"; do
+  [ -f "$file" ] || { echo "content_key.sh: $file is missing" >&2; exit 1; }
+done
 new=$(for file in "$@"; do printf '%s\n' "$file"; cat "$file"; done | sha256sum | cut -d' ' -f1)
 if [ -f "$key" ] && [ "$(cat "$key")" = "$new" ]; then
   exit 0
