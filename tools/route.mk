@@ -1,8 +1,9 @@
 # Clock tree, routing and GDS commands, included by the top Makefile after flow.mk
 
 # Each stage runs the open flow's Makefile in FLOW_WORK from the stage before it, when the content of that
-# stage's result or of its own scripts has changed. The keys live in the work folder, since they follow its
-# results.
+# stage's result or of its own scripts has changed, or when the stage before it has run again: that stage
+# empties the later results, and a result that came out the same would leave its key as it was. The keys live in
+# the work folder, since they follow its results.
 LAYOUT_CONFIG ?= $(abspath flow/config.mk)
 ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/mslsu/base
 ROUTE_KEYS = $(FLOW_WORK)/keys
@@ -23,7 +24,7 @@ $(ROUTE_KEYS)/cts.key: $(FLOW_WORK)/place.done FORCE
 	@$(KEY) $@ $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_tree.tcl flow/post_cts.tcl \
 	  constraints/func.sdc
 
-$(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key
+$(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key $(FLOW_WORK)/place.done
 	rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* $(FLOW_WORK)/route.done $(FLOW_WORK)/final.done
 	$(ROUTE_LAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" cts
 	touch $@
@@ -33,7 +34,7 @@ $(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key
 $(ROUTE_KEYS)/route.key: $(FLOW_WORK)/cts.done FORCE
 	@$(KEY) $@ $(ROUTE_RESULTS)/4_cts.odb flow/route.mk
 
-$(FLOW_WORK)/route.done: $(ROUTE_KEYS)/route.key
+$(FLOW_WORK)/route.done: $(ROUTE_KEYS)/route.key $(FLOW_WORK)/cts.done
 	rm -f $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* $(FLOW_WORK)/final.done
 	$(ROUTE_LAYOUT) grt
 	grep -E 'GRT-0096|Final congestion|Total overflow' $(FLOW_WORK)/logs/asap7/mslsu/base/5_1_grt.log | tail -3 || true
@@ -45,7 +46,7 @@ $(FLOW_WORK)/route.done: $(ROUTE_KEYS)/route.key
 $(ROUTE_KEYS)/final.key: $(FLOW_WORK)/route.done FORCE
 	@$(KEY) $@ $(ROUTE_RESULTS)/5_route.odb flow/route.mk flow/final.tcl flow/report_final.tcl
 
-$(FLOW_WORK)/final.done: $(ROUTE_KEYS)/final.key
+$(FLOW_WORK)/final.done: $(ROUTE_KEYS)/final.key $(FLOW_WORK)/route.done
 	rm -f $(ROUTE_RESULTS)/6_*
 	$(ROUTE_LAYOUT) final
 	mkdir -p build/final
