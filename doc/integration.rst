@@ -39,10 +39,10 @@ database and then checks them against each other with
    * - ``memory_map.csv``
      - the architectural arrays and the macros that hold them
 
-Each timing model is written in a session with only its own corner loaded.
-With several corners loaded, the fast model got the slow corner's
-clock-to-output, which would hide hold misses at the chip. The check
-therefore requires the mean clock-to-output of the three models to fall in
+Each timing model is written in a session with only its own corner loaded,
+because a model written with several corners loaded takes the slow corner's
+clock-to-output for the fast one, which would hide hold misses at the chip.
+The check therefore requires the mean clock-to-output of the three models to fall in
 the order FF < TT < SS, besides the same pins in the netlist, the abstract
 and every model, and both clocks marked as clocks.
 
@@ -88,11 +88,15 @@ block, so the chip needs no constraint between them for this block's sake.
 Hold at the chip
 ----------------
 
-The block's own hold slack at the fast corner is small (see the README's
-table of targets), and flat timing at a parent has read hold inside a block
-4 to 6 ps worse than the block alone. The chip should therefore time the
+At the fast corner the sign-off of run release-3 reads the block's worst hold
+slack as +4.2 ps, on a path from an input port (``scan_in[0]``) to its
+register, with the minimum input delay of 0 at the port registers' mean clock
+arrival. The worst path between the block's own registers has +8.3 ps.
+Flat timing at a parent has read hold inside a block 4 to 6 ps worse than the
+block alone, so that margin is just kept. The chip should still time the
 block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
-block's instance path, rather than rely on the models alone.
+block's instance path, rather than rely on the models alone, and must keep
+the minimum input delay of 0 at every input.
 
 Power
 -----
