@@ -47,7 +47,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM clock pin joins the leaf of the nearest register on its clock.
+# Each SRAM gets a leaf buffer of its own, a sibling of the leaf of the nearest register on its clock, so that
+# the macro is clocked with the registers around it. Hung on that register leaf itself, a 1R1W macro's two clock
+# pins (25 fF each) took its slew at the registers to 72 ps at the typical corner, over the 60 ps allowed (run
+# release-3).
+set sram_pins [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry iterm port
     set box [[$iterm getInst] getBBox]
@@ -65,13 +69,29 @@ foreach entry $::sram_clock_pins {
         set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $length < $shortest} {
             set best $net
+            set best_x $x
+            set best_y $y
             set shortest $length
         }
     }
-    $iterm connect $best
-    puts [format "cts_finish: %s/%s on %s, %.1f um from its nearest register" \
-        [string map {\\ {}} [[$iterm getInst] getName]] [[$iterm getMTerm] getName] [$best getName] \
-        [expr {double($shortest) / $dbu}]]
+    set parent ""
+    foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set parent [[[$leaf_iterm getInst] findITerm A] getNet]
+        }
+    }
+    $iterm connect $parent
+    set macro [string map {\\ {}} [[$iterm getInst] getName]]
+    dict lappend sram_pins $macro $macro/[[$iterm getMTerm] getName]
+    dict set sram_place $macro [list $best_x $best_y [$best getName] $shortest]
+}
+
+foreach macro [dict keys $sram_pins] {
+    lassign [dict get $sram_place $macro] x y leaf distance
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [dict get $sram_pins $macro]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_sram -net_name clknet_sram]
+    puts [format "cts_finish: %s on %s beside %s, %.1f um from its nearest register" \
+        [join [dict get $sram_pins $macro]] [get_full_name $buffer] $leaf [expr {double($distance) / $dbu}]]
 }
 estimate_parasitics -placement
 
