@@ -18,8 +18,10 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
 
 # Timing repair
 # Setup and hold are repaired after the tree and at global route, at the slow and the fast corner. The hold
-# margin covers the difference between the estimated wires and the extracted ones.
-export HOLD_SLACK_MARGIN = 10
+# margin covers the difference between the estimated wires and the extracted ones, which took 5.8 ps of the
+# 10 ps margin in run release-3 (+4.2 ps at sign-off's fast corner), and leaves the 4 to 6 ps that flat timing
+# in a parent can take from a block.
+export HOLD_SLACK_MARGIN = 15
 
 # ==============================================================================
 # Routing
