@@ -16,6 +16,7 @@ route-1, tree                2026-12-20 ef74093      clock tree, repair +7.3 / +
 route-1                      2026-12-20 ef74093      detailed route (1) -198.3 (both)   -74,270 (both)  -29.2       883,434   876,508    17,293 um2 116,922
 route-2                      2026-12-20 e0027a5      final, sign-off    +79.1 (both)    0 (both)        +6.3        0         0          16,023 um2 -
 release-2                    2026-12-20 fc7bdf5      sign-off (part)    +62.1 (both)    0 (both)        +4.2        0         0          -          122,016
+release-3                    2026-12-20 e4c25d2      sign-off (whole)   +44.6 (both)    0 (both)        +4.2        0         0          19,323 um2 122,016
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -32,3 +33,9 @@ and area are sign-off's on the routed layout (``runs/route-2.rst``), and the cel
 The release-2 row is the frozen RTL built from a clean checkout by ``make signoff``; its slacks and hold are
 sign-off's, extracted, at the slow and fast corners, and its cell count is the routed netlist's. Its sign-off run
 was stopped before the timing audit had finished (``runs/release-2.rst``).
+
+The release-3 row is the same layout, whose sign-off ran to its end; its one failure was the clock slew at the
+typical corner, on the register leaves that also drove a 1R1W macro's clock pins (``runs/release-3.rst``). Its
+setup figure is sign-off's ``setup_slack_ns``, the worst of every path group (a ``clk_fabric`` scan port). The
+release-2 row gave the first path of the timing report, the reset's bound from ``rst_core_n`` to ``rf_req_ready``
+(+62.1 ps, the same in release-3), which was not the worst path. The cell area is sign-off's figure.
