@@ -465,6 +465,27 @@ asserted, so every synchronous reset takes effect. ``test_mode`` holds every
 synchronized reset released and ``scan_en`` drives the test enable of every
 clock gate.
 
+Each clock has one buffered tree from its pin on the south edge, built after
+placement from BUFx12 in LVT, the flavour of the flops. A leaf drives up to 30
+registers within 40 um, the builder keeps its skew within 40 ps, and clock
+wires are estimated on M5, on which the tree is routed. The clock gates are
+part of the tree and their registers hang below them.
+
+The SRAM clock pins are taken off the clock before the tree is built, because
+the builder would otherwise give the macros a tree of their own, balanced only
+coarsely against the registers. Afterwards each macro gets a BUFx12 of its own,
+driven from the branch that drives the register leaf nearest to its clock pin,
+so the macro is clocked with the registers around it. A 1R1W macro's two clock
+pins (25 fF each) on a register leaf pushed that leaf's registers to a 72 ps
+clock slew at the typical corner, over the 60 ps allowed (run record
+"Release 3").
+
+The scan chains are then reordered along the clock leaves, and setup and hold
+are repaired with the constraints read again for the built tree. In run
+release-4 the ``clk_core`` registers are clocked 340.0 to 375.7 ps after the
+pin at the slow corner and the ``clk_fabric`` registers 276.4 to 293.5 ps, by
+the flow's own report (``flow/report_tree.tcl``).
+
 Scan
 ----
 
