@@ -63,8 +63,11 @@ Both clocks enter on the south edge and are balanced inside the block. The
 port budgets (765 ps on the register-file ports, 530 ps on the L1 ports and
 400 ps on the L2 link) are counted from the mean arrival of the port
 registers, so the chip sees the insertion delay below on top of its own
-clock latency at the pins. The figures are from the flow's tree report of
-run release-3.
+clock latency at the pins. The table gives the flow's tree report of run
+release-4, on estimated wires. Extracted, the sign-off of that run puts the
+mean arrival of the port registers at 321.9 ps (``clk_core``) and 258.2 ps
+(``clk_fabric``) at the slow corner and at 195.3 and 163.8 ps at the fast
+one, with every port register within 17.7 and 10.3 ps of its mean.
 
 .. list-table::
    :header-rows: 1
@@ -75,12 +78,12 @@ run release-3.
      - FF arrival, min / mean / max (ps)
    * - ``clk_core``
      - 1,779
-     - 341.8 / 356.4 / 373.9
-     - 180.0 / 187.9 / 202.6
+     - 341.8 / 356.5 / 375.7
+     - 180.0 / 188.0 / 204.2
    * - ``clk_fabric``
      - 567
      - 279.6 / 286.8 / 293.5
-     - 151.5 / 157.1 / 162.3
+     - 151.6 / 157.0 / 162.3
 
 The two clocks are asynchronous to each other. Every crossing is inside the
 block, so the chip needs no constraint between them for this block's sake.
@@ -88,13 +91,13 @@ block, so the chip needs no constraint between them for this block's sake.
 Hold at the chip
 ----------------
 
-At the fast corner the sign-off of run release-3 reads the block's worst hold
-slack as +4.2 ps, on a path from an input port (``scan_in[0]``) to its
+At the fast corner the sign-off of run release-4 reads the block's worst hold
+slack as +6.1 ps, on a path from an input port (``scan_in[0]``) to its
 register, with the minimum input delay of 0 at the port registers' mean clock
-arrival. The worst path between the block's own registers has +8.3 ps.
+arrival. The worst path between the block's own registers has +8.0 ps.
 Flat timing at a parent has read hold inside a block 4 to 6 ps worse than the
-block alone, so that margin is just kept. The chip should still time the
-block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
+block alone, which these figures cover. The chip should still time the block
+flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
 block's instance path, rather than rely on the models alone, and must keep
 the minimum input delay of 0 at every input.
 
