@@ -80,14 +80,18 @@ foreach entry $::sram_clock_pins {
             set parent [[[$leaf_iterm getInst] findITerm A] getNet]
         }
     }
-    $iterm connect $parent
     set macro [string map {\\ {}} [[$iterm getInst] getName]]
+    dict lappend sram_iterms $macro $iterm
     dict lappend sram_pins $macro $macro/[[$iterm getMTerm] getName]
-    dict set sram_place $macro [list $best_x $best_y [$best getName] $shortest]
+    dict set sram_place $macro [list $best_x $best_y [$best getName] $shortest $parent]
 }
 
+# A macro's pins all join the branch found for its last pin, since one buffer must drive them all.
 foreach macro [dict keys $sram_pins] {
-    lassign [dict get $sram_place $macro] x y leaf distance
+    lassign [dict get $sram_place $macro] x y leaf distance parent
+    foreach iterm [dict get $sram_iterms $macro] {
+        $iterm connect $parent
+    }
     set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [dict get $sram_pins $macro]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_sram -net_name clknet_sram]
     puts [format "cts_finish: %s on %s beside %s, %.1f um from its nearest register" \
