@@ -25,7 +25,7 @@ $(ROUTE_KEYS)/cts.key: $(FLOW_WORK)/place.done FORCE
 	  constraints/func.sdc
 
 $(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key $(FLOW_WORK)/place.done
-	rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* $(FLOW_WORK)/route.done $(FLOW_WORK)/final.done
+	rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_*
 	$(ROUTE_LAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" cts
 	touch $@
 
@@ -35,7 +35,7 @@ $(ROUTE_KEYS)/route.key: $(FLOW_WORK)/cts.done FORCE
 	@$(KEY) $@ $(ROUTE_RESULTS)/4_cts.odb flow/route.mk
 
 $(FLOW_WORK)/route.done: $(ROUTE_KEYS)/route.key $(FLOW_WORK)/cts.done
-	rm -f $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* $(FLOW_WORK)/final.done
+	rm -f $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_*
 	$(ROUTE_LAYOUT) grt
 	grep -E 'GRT-0096|Final congestion|Total overflow' $(FLOW_WORK)/logs/asap7/mslsu/base/5_1_grt.log | tail -3 || true
 	$(ROUTE_LAYOUT) route
