@@ -62,6 +62,15 @@ The tree stage now gives each SRAM a BUFx12 of its own, driven from the branch n
 register leaf, so that the macro still sees the clock of the registers around it (commit 34fbf37). On the rebuilt
 layout the router's timer finds no register clock pin over 60 ps at the typical corner.
 
+Rebuilds in the working tree
+----------------------------
+
+Two rebuilds in the working tree, beside this run, decided the build fix of commits 5cf437d and 72b4a4c. After
+a change that left the placement byte for byte the same, the tree stage stayed marked done while placement had
+emptied its results, and the flow's own Makefile built the tree at global routing without ``-max_skew``: clk_core
+port registers 331.7 to 365.3 ps, routed setup +19.0 ps, against 341.8 to 373.9 ps and +46.0 ps here. With each
+stage following the one before it, the rebuilt tree and slack reports equal this run's.
+
 Hold margin
 -----------
 

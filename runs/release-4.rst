@@ -110,3 +110,11 @@ in 19 rules that stock blocks break too were not judged. LVS traced the GDS's me
 the macro powers of the specification, and are estimates, as is every timing figure on a path through a macro.
 The power activity comes from a run without cell delays, so glitch power is left out. The record check wrote the
 figures to ``runs/signoff.csv``; it compares them only in a later run.
+
+After the run
+-------------
+
+Commits 51b1e11 (each macro's clock pins joined to one branch before its leaf buffer goes in) and c8ac832 (the
+layout stages' marks) changed layout scripts without meaning to change the layout. The working tree was rebuilt
+from the tree stage with both, and its routed DEF has the same SHA-256 as this run's; the SLVT share, memory map
+and hand-off checks pass on it. The sign-off was not run again.
