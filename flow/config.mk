@@ -34,10 +34,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_S
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_LIBS)
 
 # Floorplan
-# The outline is 3:2, taller than wide, at the starting utilization of the plan.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 2
+# The outline of the RTL freeze: a 3:2 core sized from the frozen netlist at 53% utilization, with a margin of
+# eight rows (specification, section "RTL freeze").
+export DIE_AREA = 0 0 182.682 271.890
+export CORE_AREA = 2.16 2.16 180.522 269.73
 export MACRO_PLACE_HALO = 10 10
 
 # Routing layers
@@ -54,9 +54,8 @@ export MSLSU_SDC = $(SDC_FILE)
 # Floorplan and placement
 # ==============================================================================
 
-# Outline
-# The outline above is a first one from the netlist as synthesized. floorplan.tcl replaces it by the one
-# derived from the netlist with every flop counted as its scan twin, and sizes the regions.
+# Regions
+# floorplan.tcl sizes the regions inside the outline and reports its utilization.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54

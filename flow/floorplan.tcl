@@ -1,4 +1,4 @@
-# Outline and rows of mslsu, derived from the netlist with scan flops counted as their scan twins
+# Regions of mslsu inside the outline set at the RTL freeze, sized from the netlist with scan flops counted
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -145,26 +145,19 @@ foreach name $regions {
 }
 
 # Core and die
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap [expr {$core_width * $aspect}] $row_height]
-set margin [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The outline is a setting since the RTL freeze, so only the utilization that results is reported here, beside
+# the outline that this netlist would give at the starting utilization and aspect of the specification.
+set core [$block getCoreArea]
+set margin [expr {double([$core xMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set derived_width [snap [expr {sqrt(($cell_area + $macro_area) / 0.53 / 1.5)}] $site_width]
+set derived_height [snap [expr {$derived_width * 1.5}] $row_height]
 
 puts "floorplan: cell area with scan flops [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-puts "floorplan: core ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization =\
-    [format %.1f $core_area] um2, [format %.3f $core_width] x [format %.3f $core_height] um,\
-    utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]%"
-
-# The flow's first outline, from the netlist as synthesized, is replaced.
-initialize_floorplan \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
-    -site [$site getName]
-source $::env(MAKE_TRACKS)
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, utilization\
+    [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]%;\
+    at 53% and 3:2 this netlist would give [format %.3f $derived_width] x [format %.3f $derived_height] um"
 
 # Region sizes
 # All regions are filled to one density, so that the north band and the columns below it, with the

@@ -6,8 +6,10 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 1.0
+# Outline of the RTL freeze, in um
+CORE_SIZE = (178.362, 267.570)
+DIE_SIZE = (182.682, 271.890)
+OUTLINE_TOLERANCE = 0.001
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 TEST_PIN_SPAN = 25.0
@@ -166,10 +168,15 @@ def main():
         master = component["master"]
         if not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             area += sizes[master][0] * sizes[master][1]
-    utilization = 100 * area / (width * height)
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization at the floorplan {utilization:.1f}% (core {width:.3f} x {height:.3f} um), "
-                 f"target {UTILIZATION}%")
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    check.expect(abs(width - CORE_SIZE[0]) <= OUTLINE_TOLERANCE and abs(height - CORE_SIZE[1]) <= OUTLINE_TOLERANCE
+                 and abs(die_width - DIE_SIZE[0]) <= OUTLINE_TOLERANCE
+                 and abs(die_height - DIE_SIZE[1]) <= OUTLINE_TOLERANCE,
+                 f"outline: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, frozen "
+                 f"core {CORE_SIZE[0]:.3f} x {CORE_SIZE[1]:.3f} um, die {DIE_SIZE[0]:.3f} x {DIE_SIZE[1]:.3f} um")
+    print(f"note    utilization at the floorplan {100 * area / (width * height):.1f}% "
+          f"(53% when the outline was frozen)")
     check.expect(abs(height / width - ASPECT) <= ASPECT_TOLERANCE,
                  f"core aspect {height / width:.3f} (height over width), target {ASPECT}")
 

@@ -91,3 +91,9 @@ max = 8
 figure = "lane_throughput_ratio"
 value = "bench_instruction_interval_cycles * bench_lanes / 32"
 max = 1.0
+
+# Outline at 53% starting utilization and 3:2, set at the RTL freeze (die 182.682 x 271.890 um)
+[[goal]]
+figure = "die_area_um2"
+min = 49620
+max = 49670
