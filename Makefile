@@ -47,6 +47,11 @@ check-vt: $(SYNTH_NETLIST)
 check-memory-map: $(SYNTH_NETLIST)
 	python3 scripts/check_memory_map.py $(SYNTH_NETLIST)
 
+# Cells by part of the design, for the specification's section on size
+.PHONY: cell-budget
+cell-budget: $(SYNTH_NETLIST)
+	python3 scripts/cell_budget.py $(SYNTH_NETLIST) --lib-dir $(PLATFORM_DIR)/lib/NLDM
+
 # Placed design against the floorplan and scan targets
 PLACED = $(FLOW_WORK)/results/asap7/mslsu/base
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

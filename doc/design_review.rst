@@ -121,13 +121,19 @@ specification and the MSLSU interface document.
        gave 65,124, 69,054, 74,700, 79,646 and 83,524 cells for ``LANES``
        = 4, 5, 6, 7 and 8.
      - medium
-     - ``LANES`` stays 8. The requirements fix the store-data queue and the
+     - The estimate is corrected, not met by cutting or padding, because
+       the statement of work gives it as an estimate and not as a target.
+       ``LANES`` stays 8: the requirements fix the store-data queue and the
        reorder buffer at four 64x64 macros each (256-bit entries) and the
        L1 side at 256 bits, which fewer lanes would leave half used, and the
-       locked throughput goal holds at 8. The outline is sized from the
-       netlist (design specification, section "Floorplan").
-     - The synthesis runs and the floorplan's derivation; the placement run
-       records.
+       throughput target is stated at 8. The per-pixel dirty bits of C1 and
+       the link's reset handshake of C2 came later and added to it. The
+       planned size is the synthesized 99,984 standard cells of the frozen
+       RTL, split by part in the design specification (section "Size"), and
+       the outline was sized from that netlist and then frozen.
+     - The synthesis runs, ``make cell-budget`` and the synthesized-count
+       bound of the sign-off limits (1.5 x 104,000) in every whole run; the
+       placement run records.
    * - M1
      - The write buffer holds issue only when all four entries are valid.
        Five rewriting stores to five resident tiles of one bank, back to

@@ -446,6 +446,123 @@ synthesized netlist holds the same pairing with instance names.
 All macros are modelled by typical-corner views only, so every timing figure
 that involves them is an estimate.
 
+Size
+----
+
+The statement of work estimates 52,000 standard cells. That figure is an
+estimate, not a target, and the design does not reach it at any allowed lane
+count: first synthesis in LVT gave 65,124 cells at ``LANES`` = 4 and 83,524 at
+8, before the per-pixel dirty bits and the link's reset handshake (design
+review R8). ``LANES`` stays 8, because the throughput target is stated at eight
+lanes and the store-data queue, the reorder buffer and the L1 data are 256
+bits wide. The planned size is therefore the synthesized one: 99,984 standard
+cells and 14 macros for the frozen RTL (see `RTL freeze`_), of which 25,151
+are flops (25,125 ``DFFHQNx1``, 20 ``DFFHQNx2``, 2 ``DFFHQNx3`` and 4
+``DFFASRHQNx1`` in the reset synchronizers) and 111 are ``ICGx2`` clock gates.
+The sign-off limits bound the synthesized count at 1.5 times 104,000.
+
+The table splits the netlist by part. Flops, clock gates and macros belong to
+the part that names them, each gate to the part of the nearest flop or macro
+that it feeds, and a gate that feeds only port flops or ports to the part of
+the nearest flop that drives it. ``make cell-budget`` prints it from the
+synthesized netlist (``scripts/cell_budget.py``, run on the netlist of run
+release-4, which synthesis gives again unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - flops and clock gates
+     - gates
+     - cells
+   * - register-file port flops, skid entry and response port
+     - 1,876
+     - 722
+     - 2,598
+   * - L1 port flops and skid entry
+     - 1,154
+     - 1,419
+     - 2,573
+   * - L2 port flops
+     - 559
+     - 302
+     - 861
+   * - descriptor table
+     - 1,840
+     - 4,598
+     - 6,438
+   * - store merge and pack converters
+     - 258
+     - 6,871
+     - 7,129
+   * - front end: tile address, split, replay buffer, credits
+     - 915
+     - 8,605
+     - 9,520
+   * - per-pixel dirty bits (512 lines x 8) and their select
+     - 4,096
+     - 9,475
+     - 13,571
+   * - valid and pseudo-LRU bits
+     - 898
+     - 2,956
+     - 3,854
+   * - mask pipeline T3 to W, rewrite, miss handler
+     - 1,378
+     - 14,094
+     - 15,472
+   * - write buffer
+     - 1,180
+     - 544
+     - 1,724
+   * - SRAM wrappers (held read data and macro inputs)
+     - 1,136
+     - 6,131
+     - 7,267
+   * - L2 link FIFOs, retention entries and fabric side
+     - 3,785
+     - 5,964
+     - 9,749
+   * - L2 link reset handshake, both sides
+     - 25
+     - 32
+     - 57
+   * - reset synchronizers
+     - 4
+     - 3
+     - 7
+   * - reorder buffer
+     - 3,243
+     - 2,058
+     - 5,301
+   * - return path and unpack converters
+     - 293
+     - 5,585
+     - 5,878
+   * - L1 request queue
+     - 2,618
+     - 5,360
+     - 7,978
+   * - store-data queue control
+     - 4
+     - 2
+     - 6
+   * - tie cell driven only by a constant
+     - 0
+     - 1
+     - 1
+   * - total
+     - 25,262
+     - 74,722
+     - 99,984
+
+The flops are a quarter of the cells, 25,151 against the plan's estimate of
+15,000. Among them are the skid entries of the three port registers (1,508),
+the L2 link's retention entries and FIFO words (3,440) and one dirty bit for
+each pixel (4,096). Flop groups that load under an enable take two to three
+gates a flop for their input select: the dirty bits, the descriptor table and
+the L1 request queue.
+
 Clocks and resets
 -----------------
 
