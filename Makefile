@@ -26,7 +26,7 @@ build/keys/synth.key: $(PLATFORM_DIR).sha256 FORCE
 	@$(KEY) $@ tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(PLATFORM_DIR).sha256
 
 # Scripts that only stages after placement read
-AFTER_PLACE_SCRIPTS = flow/scan_netlist.tcl flow/layout_image.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl \
+AFTER_PLACE_SCRIPTS = flow/scan_netlist.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl \
 	flow/report_tree.tcl flow/final.tcl flow/report_final.tcl flow/handoff.tcl
 
 build/keys/place.key: $(SYNTH_NETLIST) FORCE
@@ -65,10 +65,11 @@ check-floorplan: $(FLOW_WORK)/place.done
 early: $(FLOW_WORK)/place.done
 	signoff run signoff/mslsu.toml --early $(PLACED)/3_place.def --out build/signoff/early
 
-# Layout picture of the routed block
-doc/layout.png: $(FLOW_WORK)/final.done
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED)/6_final.def LAYOUT_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -exit flow/layout_image.tcl
+# Layout picture of the routed block, drawn with the Python that has the layout viewer's module
+PYTHON_EXE ?= python3
+doc/layout.png: $(FLOW_WORK)/final.done flow/layout_picture.py scripts/check_floorplan.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $(PLACED)/6_final.def --floorplan $(PLACED)/floorplan.tcl \
+	  --lef $(PLATFORM_LEFS) --width 480 $@
 
 # Flow through global placement, as CI runs it
 .PHONY: ci-flow
