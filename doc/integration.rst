@@ -50,11 +50,17 @@ The models are written from the functional constraints without their
 ``set_driving_cell`` line, because a model counts the port's driving cell
 into every arc and the chip drives the pins with its own cells. They keep the
 block's 5% on-chip variation and the 10% derate of the typical-only SRAM
-views. The extraction leaves out exceptions with ``-through`` or ``-to``,
-which makes a model tighter, not looser. The constraints source the
-sign-off command's SDC helper for ``at_mean_arrival``, which places each port
-budget at the mean clock arrival of that clock's port registers. A chip flow
-without the helper replaces those lines by its own clock reference.
+views. The model writer applies the derates to the port checks only, so
+the hand-off script multiplies the clock-to-output, clock tree and reset
+arcs by the block's early and late factors afterwards. The chip should
+therefore give the model cells a derate of 1, or the 5% counts twice.
+``scripts/check_abstract.py`` compares every model with the block's own
+timing at its corner, port by port. The extraction leaves out exceptions
+with ``-through`` or ``-to``, which makes a model tighter, not looser. The
+constraints source the sign-off command's SDC helper for
+``at_mean_arrival``, which places each port budget at the mean clock arrival
+of that clock's port registers. A chip flow without the helper replaces
+those lines by its own clock reference.
 
 Clocks
 ------
