@@ -61,11 +61,28 @@ $(FLOW_WORK)/final.done: $(ROUTE_KEYS)/final.key $(FLOW_WORK)/route.done
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = SS TT FF
 
-.PHONY: handoff
+# The timing models against the block's own timing at each corner, from the same database, parasitics and
+# view constraints, one session a corner. The figures and the comparison stay in the views folder.
+define check_abstract
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ROUTED_ODB=$(ROUTE_RESULTS)/6_final.odb ROUTED_SPEF=$(ROUTE_RESULTS)/6_final.spef \
+	  ABSTRACT_CSV=$(HANDOFF_DIR)/views/$$corner.csv \
+	  laypnr -threads $(THREADS) -exit flow/abstract_timing.tcl > $(HANDOFF_DIR)/views/$$corner.timing.log 2>&1 || \
+	  { tail -20 $(HANDOFF_DIR)/views/$$corner.timing.log; exit 1; }; \
+	done
+	python3 scripts/check_abstract.py --corners $(HANDOFF_CORNERS) -- $(HANDOFF_DIR) $(HANDOFF_DIR)/views \
+	  > $(HANDOFF_DIR)/views/abstract.txt; status=$$?; cat $(HANDOFF_DIR)/views/abstract.txt; exit $$status
+endef
+
+.PHONY: handoff check-abstract
 handoff: $(HANDOFF_DIR)/handoff.done
 
+check-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mslsu_$(corner).lib $(HANDOFF_DIR)/views/$(corner).sdc)
+	$(check_abstract)
+
 $(HANDOFF_DIR)/handoff.done: $(FLOW_WORK)/final.done flow/handoff.tcl flow/memory_map.csv constraints/func.sdc \
-	  constraints/scan_shift.sdc scripts/check_handoff.py
+	  constraints/scan_shift.sdc scripts/check_handoff.py flow/abstract_timing.tcl scripts/check_abstract.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/views
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -80,4 +97,5 @@ $(HANDOFF_DIR)/handoff.done: $(FLOW_WORK)/final.done flow/handoff.tcl flow/memor
 	cp $(ROUTE_RESULTS)/4_scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt
 	cp constraints/func.sdc constraints/scan_shift.sdc flow/memory_map.csv $(HANDOFF_DIR)/
 	python3 scripts/check_handoff.py $(HANDOFF_DIR)
+	$(check_abstract)
 	touch $@
