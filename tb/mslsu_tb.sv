@@ -600,6 +600,12 @@ module mslsu_tb;
                              1 << s.samples_log2);
   endfunction
 
+  // Memory image and descriptor of a surface
+  task automatic set_up_surface(int desc, surface_t s, int style);
+    add_surface_image(s, style);
+    configure(desc, s);
+  endtask
+
   // Value of one lane and channel of a store
   function automatic logic [31:0] store_value(int mode, int lane, int channel, int index);
     case (mode)
@@ -990,6 +996,13 @@ module mslsu_tb;
           send(tile_beat(OP_LOAD, desc, tile_x, tile_y, layer));
   endtask
 
+  // Ports without push-back, then every mask line of descriptors first to last into the cache
+  task automatic warm_up(int first, int last, int l1_delay_max, int l2_delay_max);
+    set_ports(100, 100, 1, l1_delay_max, 0, 100, 1, l2_delay_max, 0);
+    for (int desc = first; desc <= last; desc++)
+      warm_lines(desc);
+  endtask
+
   function automatic request_beat_t with_sample(request_beat_t b, int sample);
     request_beat_t result;
     result = b;
@@ -1018,6 +1031,18 @@ module mslsu_tb;
     return real'(first_valid_of[first + count - 1] - first_valid_of[first]) / real'(count - 1);
   endfunction
 
+  // Instruction streams start on a resident surface with the unit drained. A stream is queued
+  // whole, so the request port sees no gap. The L1 answers every beat after a fixed delay,
+  // because at a beat a cycle its response port has no spare slot, and random delays would add
+  // their own queueing to the interval.
+  task automatic start_instruction_streams(int desc, surface_t s, int style);
+    set_up_surface(desc, s, style);
+    warm_up(desc, desc, 4, 4);
+    wait_idle();
+    core_steps(8);
+    set_ports(100, 100, 4, 4, 0, 100, 1, 4, 0);
+  endtask
+
   // Single-channel 32-lane instructions on metadata hits, one tile per beat
   task automatic run_workload();
     surface_t s;
@@ -1035,17 +1060,7 @@ module mslsu_tb;
     logic [1:0] op;
 
     s = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h1000, 35'h4_0000, 32'h3F80_0000);
-    add_surface_image(s, memory_image::SPARSE);
-    configure(0, s);
-    set_ports(100, 100, 1, 4, 0, 100, 1, 4, 0);
-    warm_lines(0);
-    wait_idle();
-    core_steps(8);
-
-    // The stream is queued whole, so the request port sees no gap. The L1 answers every beat
-    // after a fixed delay, because at a beat a cycle its response port has no spare slot, and
-    // random delays would add their own queueing to the interval.
-    set_ports(100, 100, 4, 4, 0, 100, 1, 4, 0);
+    start_instruction_streams(0, s, memory_image::SPARSE);
     instructions = 120;
     previous_bank = -1;
     for (int instruction = 0; instruction < instructions; instruction++) begin
@@ -1141,13 +1156,7 @@ module mslsu_tb;
     int fills;
 
     s = make_surface(FMT_R32, 3, 3, 64, 32, 1, 35'h1400, 35'h4_8000, 32'h0);
-    add_surface_image(s, memory_image::CLEARED);
-    configure(1, s);
-    set_ports(100, 100, 1, 4, 0, 100, 1, 4, 0);
-    warm_lines(1);
-    wait_idle();
-    core_steps(8);
-    set_ports(100, 100, 4, 4, 0, 100, 1, 4, 0);
+    start_instruction_streams(1, s, memory_image::CLEARED);
 
     first = 1000;
     fills = l2.fills;
@@ -1356,10 +1365,8 @@ module mslsu_tb;
 
     directed = resident;
     directed_desc = desc;
-    add_surface_image(resident, memory_image::CLEARED);
-    add_surface_image(absent, memory_image::SPARSE);
-    configure(desc, resident);
-    configure(absent_desc, absent);
+    set_up_surface(desc, resident, memory_image::CLEARED);
+    set_up_surface(absent_desc, absent, memory_image::SPARSE);
     warm_lines(desc);
 
     // Hold rule: rewriting stores over eight bank-0 lines, back to back and at one every two cycles
@@ -1584,10 +1591,8 @@ module mslsu_tb;
     shape_name[1] = "1x4";
     shape_name[2] = "4x1";
     s = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h2000, 35'h5_0000, 32'h0);
-    add_surface_image(s, memory_image::CLEARED);
-    configure(0, s);
-    set_ports(100, 100, 1, 6, 0, 100, 1, 4, 0);
-    warm_lines(0);
+    set_up_surface(0, s, memory_image::CLEARED);
+    warm_up(0, 0, 6, 4);
     wait_idle();
 
     // One bank, a different line every beat
@@ -1760,13 +1765,9 @@ module mslsu_tb;
     logic [1:0] op;
     s = make_surface(FMT_R32, 2, 2, 32, 8, 2, 35'h3000, 35'h6_0000, 32'h4049_0FDB);
     t = make_surface(FMT_RG16F, 1, 1, 16, 8, 1, 35'h3040, 35'h6_8000, 32'h3C00_BC00);
-    add_surface_image(s, memory_image::SPARSE);
-    add_surface_image(t, memory_image::SHARED);
-    configure(0, s);
-    configure(1, t);
-    set_ports(100, 100, 1, 6, 0, 100, 1, 4, 0);
-    warm_lines(0);
-    warm_lines(1);
+    set_up_surface(0, s, memory_image::SPARSE);
+    set_up_surface(1, t, memory_image::SHARED);
+    warm_up(0, 1, 6, 4);
     wait_idle();
     for (int iteration = 0; iteration < 48; iteration++) begin
       wait_idle();
@@ -1814,12 +1815,9 @@ module mslsu_tb;
     for (int format = 0; format < 8; format++) begin
       s = make_surface(format, 2, 1, 16, 4, 1, 35'h4000 + 35'(format * 16),
                        35'h7_0000 + 35'(format * 64), clear[format]);
-      add_surface_image(s, memory_image::SPARSE);
-      configure(format, s);
+      set_up_surface(format, s, memory_image::SPARSE);
     end
-    set_ports(100, 100, 1, 8, 0, 100, 1, 6, 0);
-    for (int format = 0; format < 8; format++)
-      warm_lines(format);
+    warm_up(0, 7, 8, 6);
 
     // Every edge value through every channel of every format, then read back
     for (int format = 0; format < 8; format++) begin
@@ -1870,12 +1868,9 @@ module mslsu_tb;
     for (int d = 0; d < 8; d++) begin
       s = make_surface((d == 2) ? FMT_RGBA8_UNORM : FMT_R32, samples_log2[d], fragments_log2[d],
                        16, 4, 1, 35'h5000 + 35'(d * 16), 35'h8_0000 + 35'(d * 256), rng.word());
-      add_surface_image(s, styles[d]);
-      configure(d, s);
+      set_up_surface(d, s, styles[d]);
     end
-    set_ports(100, 100, 1, 8, 0, 100, 1, 6, 0);
-    for (int d = 0; d < 8; d++)
-      warm_lines(d);
+    warm_up(0, 7, 8, 6);
     for (int i = 0; i < 420; i++) begin
       desc = rng.range(0, 7);
       tile_x = rng.range(0, 3);
@@ -1922,8 +1917,7 @@ module mslsu_tb;
         s = make_surface(FMT_R32, samples_log2[k], fragments_log2[k], 16, 4, 1,
                          35'h5400 + 35'(phase * 64 + k * 16),
                          35'h9_0000 + 35'((phase * 3 + k) * 256), rng.word());
-        add_surface_image(s, (phase == 0) ? memory_image::HIGH_ZERO : memory_image::HIGH_ANY);
-        configure(k, s);
+        set_up_surface(k, s, (phase == 0) ? memory_image::HIGH_ZERO : memory_image::HIGH_ANY);
       end
       for (int k = 0; k < 3; k++) begin
         for (int tile = 0; tile < 8; tile++) begin
@@ -1980,8 +1974,7 @@ module mslsu_tb;
         s = make_surface(formats[d], samples_log2[d], fragments_log2[d], 32, 16, 1,
                          mask_base + 35'(d * 128 + ((d == 2) ? 64 : 0)), data_base + 35'(d * 1024),
                          rng.word());
-      add_surface_image(s, styles[d]);
-      configure(d, s);
+      set_up_surface(d, s, styles[d]);
     end
   endtask
 
@@ -2376,11 +2369,9 @@ module mslsu_tb;
     p = make_surface(FMT_R32, 2, 2, 32, 16, 1, 35'h9000, 35'h14_0000, 32'h4000_0000);
     q = make_surface(FMT_RGBA8_UNORM, 3, 2, 32, 16, 1, 35'h9080, 35'h15_0000, 32'h8040_C0FF);
     r = make_surface(FMT_RG16F, 1, 1, 32, 8, 1, 35'h9100, 35'h16_0000, 32'h3C00_4000);
-    add_surface_image(p, memory_image::SPARSE);
-    add_surface_image(q, memory_image::SHARED);
+    set_up_surface(0, p, memory_image::SPARSE);
+    set_up_surface(1, q, memory_image::SHARED);
     add_surface_image(r, memory_image::CLEARED);
-    configure(0, p);
-    configure(1, q);
     set_ports(100, 100, 8, 30, 0, 100, 4, 20, 0);
 
     // Known content on P, flushed to the L2
@@ -2414,8 +2405,7 @@ module mslsu_tb;
     wait_idle();
     q.mask_base = 35'h9180;
     q.data_base = 35'h17_0000;
-    add_surface_image(q, memory_image::SHARED);
-    configure(1, q);
+    set_up_surface(1, q, memory_image::SHARED);
 
     // A slow L2 keeps old answers due well after the release, when the first new fill is wanted
     l2_delay_min = 80;
@@ -2501,8 +2491,7 @@ module mslsu_tb;
       wait_fabric_quiet();
       s = make_surface(FMT_R32, 3, 2, 32, 16, 2, 35'hC800 + 35'(step * 256),
                        35'h20_0000 + 35'(step * 8192), rng.word());
-      add_surface_image(s, (step % 2 == 0) ? memory_image::ANY_CODE : memory_image::SPARSE);
-      configure(0, s);
+      set_up_surface(0, s, (step % 2 == 0) ? memory_image::ANY_CODE : memory_image::SPARSE);
       sweep_traffic(name, step % 3, 0, 0);
       @(posedge clk_fabric);
       #(phase);
@@ -2759,8 +2748,7 @@ module mslsu_tb;
     for (int d = 0; d < 6; d++) begin
       s = make_surface((d % 2 == 0) ? FMT_R32 : FMT_RG16F, 3, 3, 16, 4, 1, 35'hA000 + 35'(d * 128),
                        35'h18_0000 + 35'(d * 1024), rng.word());
-      add_surface_image(s, memory_image::CLEARED);
-      configure(d, s);
+      set_up_surface(d, s, memory_image::CLEARED);
     end
     set_ports(100, 100, 1, 8, 0, 100, 15, 40, 0);
     dirty_traffic(120);
@@ -2956,14 +2944,11 @@ module mslsu_tb;
     int desc;
 
     s = make_surface(FMT_RGBA8_UNORM, 2, 1, 20, 10, 1, 35'hB000, 35'h1A_0000, 32'h8040_20FF);
-    add_surface_image(s, memory_image::SPARSE);
-    configure(0, s);
+    set_up_surface(0, s, memory_image::SPARSE);
     s = make_surface(FMT_R11G11B10F, 1, 0, 13, 7, 2, 35'hB040, 35'h1B_0000, 32'h7C0F_8001);
-    add_surface_image(s, memory_image::SPARSE);
-    configure(1, s);
+    set_up_surface(1, s, memory_image::SPARSE);
     s = make_surface(FMT_RG16F, 3, 2, 24, 12, 3, 35'hB080, 35'h1C_0000, 32'h3C00_7E00);
-    add_surface_image(s, memory_image::SHARED);
-    configure(2, s);
+    set_up_surface(2, s, memory_image::SHARED);
     set_ports(95, 95, 1, 10, 0, 95, 1, 8, 0);
 
     // A load, then at once a new format for its descriptor: the load still returns its own
