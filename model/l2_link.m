@@ -730,18 +730,9 @@ end;
 -- Resets. A pin resets the logic of its own domain at once, but the FIFO
 -- pointers only through the handshake.
 
--- A pin is asserted again only after the synchronizers have shown the release
--- of its last assertion, so its held flag and the other domain's copy of it
--- belong to the new assertion.
-rule "core reset asserted"
-  !pin[CORE] & !domain_reset[CORE] & !held[CORE] & !other_held[FABRIC] & resets_left > 0
-==>
+-- Core logic at a core reset
+procedure reset_core_logic();
 begin
-  resets_left := resets_left - 1;
-  pin[CORE] := true;
-  shown_changed[CORE] := !domain_reset[CORE];
-  domain_reset[CORE] := true;
-
   for l: Line do
     if exists i: Id do table[i].busy & table[i].write & table[i].line = l end then
       known[l] := false;
@@ -776,13 +767,9 @@ begin
   end;
 end;
 
-rule "fabric reset asserted"
-  !pin[FABRIC] & !domain_reset[FABRIC] & !held[FABRIC] & !other_held[CORE] & resets_left > 0
-==>
+-- Fabric side and L2 queue at a fabric reset
+procedure reset_fabric_logic();
 begin
-  resets_left := resets_left - 1;
-  pin[FABRIC] := true;
-  domain_reset[FABRIC] := true;
   outstanding := 0;
   dropping := false;
   for k: 0..IDS-1 do
@@ -791,9 +778,27 @@ begin
   l2_count := 0;
 end;
 
--- A pin is held until the other domain has seen it (at least 8 cycles of the
--- slower clock).
 ruleset d: Domain do
+  -- A pin is asserted again only after the synchronizers have shown the release
+  -- of its last assertion, so its held flag and the other domain's copy of it
+  -- belong to the new assertion.
+  rule "reset asserted"
+    !pin[d] & !domain_reset[d] & !held[d] & !other_held[1 - d] & resets_left > 0
+  ==>
+  begin
+    resets_left := resets_left - 1;
+    pin[d] := true;
+    domain_reset[d] := true;
+    if d = CORE then
+      shown_changed[d] := true;
+      reset_core_logic();
+    else
+      reset_fabric_logic();
+    end;
+  end;
+
+  -- A pin is held until the other domain has seen it (at least 8 cycles of the
+  -- slower clock).
   rule "reset pin released"
     pin[d] & held[d] & other_held[1 - d]
   ==>
