@@ -73,7 +73,8 @@ unit does so on its outputs and requires it of the register file, the L1
 and the L2 on its inputs. The only exception is reset, see `Resets`_. Per-lane
 fields are packed vectors with lane 0 in the low bits.
 
-The unit's ready outputs are registers. ``rf_req_ready`` can stay low for one
+The unit's ready outputs are driven by registers and gated by their domain's
+reset (see `Resets`_). ``rf_req_ready`` can stay low for one
 cycle after a stall even when no beat arrived in it. ``l1_rsp_ready`` is high
 in every cycle outside reset, so the unit takes one L1 response a cycle. On
 the L2 link the unit offers at most one request every two ``clk_fabric``
@@ -686,19 +687,28 @@ reset: it keeps counting the L2 transactions that are still outstanding and
 drops their responses, with ``l2_rsp_ready`` working as usual. A request
 already offered on ``l2_req`` stays until the L2 takes it and is counted as
 well, and a write-back that reaches the L2 this way still changes its line.
-The fabric side learns of the core reset through a synchronizer, so for up to
-three ``clk_fabric`` cycles after ``rst_core_n`` falls it may still take a
-request from the crossing FIFO and send it. Such a request is counted and
-handled like the one in the port register. Later requests in the FIFO never
+The fabric side learns of the core reset through a synchronizer, so in the
+three ``clk_fabric`` cycles after ``rst_core_n`` falls it may still take up to
+two requests from the crossing FIFO, one every two cycles, and send them. Such
+a request is counted and handled like the one in the port register. Later requests in the FIFO never
 reach the L2. The first L2 request after the release waits until that count
 is zero, so no response from before the reset can reach the cache, and L2 ids
 start again from 0. A fabric reset
 in that time clears the count and ends the dropping.
 
+A core reset is not a flush. Write-backs that the unit sent before it still
+reach the L2 and are performed, as late as the L2 takes them. Until the L2
+has answered every transaction of the unit from before the reset, another
+core must not write the pixels that the unit wrote since its last flush,
+because the old write-back would replace them. Software that needs the
+unit's pixels, or lets another core write them soon after, flushes the unit
+before the core reset.
+
 **rst_fabric_n alone** empties the fabric side and both crossing FIFOs, and
 the L2 is reset with it. The core side keeps every L2 transaction that has
 no response. It sends nothing while the link is in reset, and after the
-release it resends each of them with its original id, address and data, in
+release it resends each of them with its original id, address, pixel mask
+and data, in
 their original order, before any new one. Hits go on during a fabric reset,
 and a miss or a flush waits until its transactions are answered. The L2 keeps
 its data over the reset. The L2 may see a transaction twice: a resent fill is

@@ -353,9 +353,9 @@ pointers an edge before the other and send a stale word (review item C2).
 
 - ``rst_core_n`` alone clears the core side, and ids restart at 0. The fabric
   side keeps its port register until the L2 takes it and keeps counting the
-  transactions that the L2 holds. It may pop up to three more requests in
-  the fabric cycles before its synchronizer shows the reset, and counts
-  those too. It drops every response until the count is zero, and holds the
+  transactions that the L2 holds. It may pop up to two more requests, one
+  every two cycles, in the three fabric cycles before its synchronizer shows
+  the reset, and counts those too. It drops every response until the count is zero, and holds the
   request FIFO for as long. Holding and dropping must end together, or the
   first new fill loses its response.
 - ``rst_fabric_n`` alone clears the fabric side and its count. The core side
@@ -363,9 +363,21 @@ pointers an edge before the other and send a stale word (review item C2).
   take requests into free entries. After the handshake it resends every
   waiting entry, oldest first with its original id and pixel mask, then
   continues with new ones.
-- A fabric side that sees a reset while running or released stays stopped
-  and shows a reset to the core side until the next round has cleared the
-  FIFOs.
+- The fabric side's phase register always copies the core side's phase
+  through its synchronizer, so every step on either side changes one bit. A
+  fabric side that sees a reset while running or released keeps copying the
+  phase, but neither pushes nor pops, and shows a reset to the core side
+  until the next round has cleared the FIFOs. For example, a fabric reset in
+  the one fabric cycle of released that the core side may not sample leaves
+  the fabric phase at released, the core side steps to running, sees the
+  reset and stops again, and both clear in the next round.
+- The phase registers have no reset and may power up with any value, and the
+  next-phase logic takes an unknown value in simulation as stopped. Both
+  resets are asserted at power-up, and neither side pushes or pops while it
+  sees a reset, so the first round clears every FIFO pointer and word before
+  the FIFOs are used. The link model starts from every pair of phases with
+  both resets asserted and the pointers at zero, and the four-state reset
+  simulation starts with every flop unknown.
 
 The handshake delays the first L2 request after a release by about six core
 and three fabric cycles (core reset) or six of each (fabric reset). The L2
@@ -768,6 +780,10 @@ checked at the fast corner, with 5% on-chip variation. Setup uncertainty is
    * - clock crossings
      -
      - 1.0 ns, data path only
+   * - reset pins to the gated ready and valid outputs and the synchronous
+       resets
+     -
+     - 1.0 ns, asserted at any time
    * - macro clock to output and setup
      -
      - 218 and 50 ps in the typical view, 240 and 55 ps with the 10% derate
