@@ -87,6 +87,14 @@ module mslsu_l2_model
   real core_reset_time = -1.0;
   bit fresh_epoch = 0;
 
+  // Requests that left the FIFO after the last core reset fell, the port register's excluded
+  int popped_after_core_reset = 0;
+
+  // Request rate: a transfer at the last edge, and when the current offer was put on the port
+  bit transferred = 0;
+  real previous_edge = 0.0;
+  real offer_launch = 0.0;
+
   // Fabric resets, and the resends each one calls for until the first new transaction
   int fabric_resets = 0;
   real fabric_reset_time = -1.0;
@@ -102,8 +110,10 @@ module mslsu_l2_model
     current = '{default: 0};
   end
 
-  always @(negedge core_rst_n)
+  always @(negedge core_rst_n) begin
     core_reset_time = $realtime;
+    popped_after_core_reset = 0;
+  end
 
   always @(posedge core_rst_n) begin
     core_epoch++;
@@ -214,6 +224,14 @@ module mslsu_l2_model
       if (offer_time > core_reset_time + CORE_RESET_WINDOW_NS)
         fail($sformatf("%s is stale: offered %0.2f ns after rst_core_n fell", describe(),
                        offer_time - core_reset_time));
+
+      // Valid rose after the fall, so the request came from the FIFO, not the port register
+      if (offer_launch > core_reset_time) begin
+        popped_after_core_reset++;
+        if (popped_after_core_reset > 2)
+          fail($sformatf("%s is the request number %0d taken from the FIFO after rst_core_n fell (valid rose %0.3f ns after the fall), at most 2 allowed",
+                         describe(), popped_after_core_reset, offer_launch - core_reset_time));
+      end
     end else begin
       // After a core reset alone, new requests wait for every older response
       foreach (pending[i])
@@ -326,7 +344,14 @@ module mslsu_l2_model
       pending.delete();
       presenting = 0;
       offering = 0;
+      transferred = 0;
     end else begin
+      // One request every two cycles: valid is low at the edge after a transfer
+      if (transferred && req_valid === 1'b1)
+        fail($sformatf("%s offered at the fabric edge right after the transfer at %0.3f ns, at most one request every two cycles",
+                       describe(), previous_edge));
+      transferred = checks_armed && req_valid === 1'b1 && req_ready === 1'b1;
+
       if (presenting && rsp_valid && rsp_ready) begin
         if (current.write)
           model.note_write_acknowledged(current.line, current.data);
@@ -338,6 +363,7 @@ module mslsu_l2_model
         offer_time = $realtime;
         offer_epoch = core_epoch;
         offer_in_reset = core_rst_n !== 1'b1;
+        offer_launch = previous_edge;
       end else if (req_valid !== 1'b1) begin
         offering = 0;
       end
@@ -352,6 +378,7 @@ module mslsu_l2_model
     if (outstanding > most_outstanding)
       most_outstanding = outstanding;
     next_ready = rng.chance(l2_ready_percent);
+    previous_edge = $realtime;
   end
 
   always @(negedge clk) begin
