@@ -95,6 +95,26 @@ module mslsu_l2_model
   real previous_edge = 0.0;
   real offer_launch = 0.0;
 
+  // First request after each release, from the release to the edge at which its valid rose
+  real core_release_time = -1.0;
+  real core_release_phase = 0.0;
+  bit core_first_open = 0;
+  real core_first_ns = -1.0;
+  bit core_first_fill = 0;
+  real fabric_release_time = -1.0;
+  bit fabric_first_open = 0;
+  real fabric_first_ns = -1.0;
+  bit fabric_first_resend = 0;
+
+  // Offer on the port, and the one that a fabric reset cut before the L2 took it
+  logic offer_write = 1'b0;
+  logic [1:0] offer_id = '0;
+  longint unsigned offer_line = 0;
+  bit cut_offer = 0;
+  logic cut_write = 1'b0;
+  logic [1:0] cut_id = '0;
+  longint unsigned cut_line = 0;
+
   // Fabric resets, and the resends each one calls for until the first new transaction
   int fabric_resets = 0;
   real fabric_reset_time = -1.0;
@@ -118,6 +138,10 @@ module mslsu_l2_model
   always @(posedge core_rst_n) begin
     core_epoch++;
     fresh_epoch = 1;
+    core_release_time = $realtime;
+    core_release_phase = $realtime - previous_edge;
+    core_first_open = checks_armed;
+    core_first_ns = -1.0;
   end
 
   always @(negedge rst_n)
@@ -126,6 +150,17 @@ module mslsu_l2_model
       fabric_reset_time = $realtime;
       resend_open = 1;
       last_resent = -1;
+      cut_offer = offering;
+      cut_write = offer_write;
+      cut_id = offer_id;
+      cut_line = offer_line;
+    end
+
+  always @(posedge rst_n)
+    if (checks_armed) begin
+      fabric_release_time = $realtime;
+      fabric_first_open = 1;
+      fabric_first_ns = -1.0;
     end
 
   function automatic line_t stored_line(longint unsigned line);
@@ -253,6 +288,21 @@ module mslsu_l2_model
     else
       check_new(old);
 
+    // First request after a release
+    if (core_first_open && !old) begin
+      core_first_open = 0;
+      core_first_ns = offer_launch - core_release_time;
+      core_first_fill = !req_write;
+    end
+
+    // A request cut on the port by the fabric reset counts as sent again, though the L2 never took it
+    if (fabric_first_open) begin
+      fabric_first_open = 0;
+      fabric_first_ns = offer_launch - fabric_release_time;
+      fabric_first_resend = resend || (cut_offer && req_write === cut_write && req_id === cut_id
+                                       && longint'(req_addr) == cut_line);
+    end
+
     transfers++;
     requests.push_back('{req_write, req_id, longint'(req_addr)});
     entry.epoch = offer_epoch;
@@ -364,6 +414,9 @@ module mslsu_l2_model
         offer_epoch = core_epoch;
         offer_in_reset = core_rst_n !== 1'b1;
         offer_launch = previous_edge;
+        offer_write = req_write;
+        offer_id = req_id;
+        offer_line = longint'(req_addr);
       end else if (req_valid !== 1'b1) begin
         offering = 0;
       end

@@ -238,6 +238,18 @@ module mslsu_tb;
   int split_checked = 0;
   int max_split_excess = -99;
 
+  // First L2 request after a release, by reset pin and condition
+  real first_request_least [string];
+  real first_request_most [string];
+  int first_request_cases [string];
+  string first_request_pin [string];
+
+  // Conditions of the figures
+  localparam string IDLE_FILL = "a fill for a load that misses, offered through the reset behind the two config beats of its descriptor, on an idle link";
+  localparam string HELD_FILL = "a fill for a load that misses, offered through the reset behind the two config beats of its descriptor, an old fill held at the L2 until 40 fabric cycles after the release";
+  localparam string SWEEP_FILL = "a fill for the first load or store behind a dropped load and two config beats, all offered through the reset after the sweep traffic";
+  localparam string RESEND = "the resend of a transaction that the L2 took before the reset or that the reset cut on the port, the L2 ready from the first cycle after the release";
+
   // Check counts
   int responses_checked = 0;
   int l1_checked = 0;
@@ -884,6 +896,23 @@ module mslsu_tb;
     end
   endtask
 
+  // First-request figure of one reset
+  function automatic void note_first_request(string pin, string condition, string name, real delay);
+    if (!first_request_cases.exists(condition)) begin
+      first_request_cases[condition] = 0;
+      first_request_least[condition] = delay;
+      first_request_most[condition] = delay;
+      first_request_pin[condition] = pin;
+    end
+    first_request_cases[condition]++;
+    if (delay < first_request_least[condition])
+      first_request_least[condition] = delay;
+    if (delay > first_request_most[condition])
+      first_request_most[condition] = delay;
+    $display("SUMMARY first L2 request after %s rises: %0.3f ns, case %0d, %s", pin, delay,
+             first_request_cases[condition], name);
+  endfunction
+
   task automatic end_run();
     $display("SUMMARY test %s: %0d beats accepted, %0d responses and %0d L1 requests checked",
              test_name, accepted_beats, responses_checked, l1_checked);
@@ -900,6 +929,10 @@ module mslsu_tb;
       $display("SUMMARY %0d qualifying hits", qualified);
       $display("FIGURE hit_latency_cycles %0d", max_latency);
     end
+    foreach (first_request_cases[condition])
+      $display("SUMMARY first L2 request after %s rises: %0.3f to %0.3f ns over %0d resets, %s",
+               first_request_pin[condition], first_request_least[condition],
+               first_request_most[condition], first_request_cases[condition], condition);
     if (errors == 0 && responses_checked == 0)
       fail("the run checked no response");
     if (errors == 0) begin
@@ -2531,6 +2564,8 @@ module mslsu_tb;
       release_cycle = core_cycle;
       check_first_beat(name, first_beat, release_cycle);
       wait_idle();
+      if (l2.core_first_ns >= 0.0 && l2.core_first_fill)
+        note_first_request("rst_core_n", SWEEP_FILL, name, l2.core_first_ns);
       port_state = held ? "held" : "empty";
       $display("SUMMARY %s: port %s, %0d L2 transactions outstanding, %0d old requests taken after resets so far",
                name, port_state, outstanding, l2.old_requests);
@@ -2605,7 +2640,19 @@ module mslsu_tb;
     else
       $display("SUMMARY first L2 request after the fabric reset taken %0d fabric cycles after the release",
                fabric_cycle - release_cycle);
+    note_fabric_first_request($sformatf("fabric reset with %s outstanding", wanted[want]));
   endtask
+
+  // Counted only when the first request sends again a transaction from before the reset
+  function automatic void note_fabric_first_request(string name);
+    if (l2.fabric_first_ns < 0.0)
+      return;
+    if (l2.fabric_first_resend)
+      note_first_request("rst_fabric_n", RESEND, name, l2.fabric_first_ns);
+    else
+      $display("SUMMARY first L2 request after rst_fabric_n rises: %0.3f ns, %s, not a resend, not counted",
+               l2.fabric_first_ns, name);
+  endfunction
 
 
   // Link resets with transactions held at the L2
@@ -2625,9 +2672,10 @@ module mslsu_tb;
 
   // A core reset with a fill held at the L2, or with nothing outstanding, then a load that misses
   // as soon as its descriptor is written again. The old fill is answered 40 fabric cycles after
-  // the release, and the L2 model fails any new request that it takes before that answer.
+  // the release, and the L2 model fails any new request that it takes before that answer. With a
+  // fabric phase, the release waits for a core edge that puts it at that phase of clk_fabric.
   task automatic core_reset_with_fill(string name, surface_t old_surface, surface_t new_surface,
-                                      int new_tile_x, bit hold);
+                                      int new_tile_x, bit hold, real fabric_phase = -1.0);
     longint release_cycle;
     longint answer_cycle;
     longint first_beat;
@@ -2657,10 +2705,14 @@ module mslsu_tb;
     send(tile_beat(OP_LOAD, 3, new_tile_x, 0, 0));
     core_steps(8);
     @(posedge clk_core);
+    while (fabric_phase >= 0.0 && !fabric_phase_in($realtime + core_period * 0.4, fabric_phase))
+      @(posedge clk_core);
     #(core_period * 0.4);
     rst_core_n = 1'b1;
     release_cycle = core_cycle;
     requests_before = l2.transfers;
+    if (fabric_phase >= 0.0)
+      check_first_beat(name, first_beat, release_cycle);
     if (hold) begin
       repeat (40)
         fabric_step();
@@ -2675,6 +2727,11 @@ module mslsu_tb;
     $display("SUMMARY sequence %s: load taken %0d cycles after the release, old fill answered after %0d",
              name, accept_cycle[first_beat + 2] - release_cycle,
              hold ? answer_cycle - release_cycle : 0);
+    if (l2.core_first_ns >= 0.0 && l2.core_first_fill)
+      note_first_request("rst_core_n", hold ? HELD_FILL : IDLE_FILL,
+                         $sformatf("%s, released %0.3f ns after a clk_fabric edge", name,
+                                   l2.core_release_phase),
+                         l2.core_first_ns);
   endtask
 
   // A fabric reset while the L2 holds transactions. Every one of them must be sent again after
@@ -2709,6 +2766,7 @@ module mslsu_tb;
                          l2.requests[first + held + i].line, l2.requests[first + i].write,
                          l2.requests[first + i].id, l2.requests[first + i].line));
     $display("SUMMARY sequence %s: %0d held L2 requests sent again", name, held);
+    note_fabric_first_request(name);
   endtask
 
   // A dirty victim and the fill of the missing line, both held (model sequence 18), then a flush
@@ -2826,6 +2884,7 @@ module mslsu_tb;
       wait_idle();
       wait_fabric_quiet();
       compare_l2_now(name);
+      note_fabric_first_request(name);
       for (int i = 0; i < 6; i++) begin
         desc = rng.range(6, 7);
         send(random_tile_beat(OP_LOAD, desc, 7, 7, 1));
@@ -2835,6 +2894,32 @@ module mslsu_tb;
                name, port_state, outstanding, l2.resends);
     end
     wait_idle();
+  endtask
+
+  // Time falls within 50 ps after the phase, counted from a clk_fabric edge
+  function automatic bit fabric_phase_in(real time_ns, real phase);
+    real offset;
+    offset = time_ns - l2.previous_edge;
+    offset = offset - fabric_period * $floor(offset / fabric_period);
+    return offset >= phase && offset < phase + 0.05;
+  endfunction
+
+  // Core resets on an idle link, each with a load that misses offered through it. The release
+  // stays on its usual point of the core cycle, and the core edge is chosen so that the releases
+  // spread over the clk_fabric cycle, at least 50 ps from its edges, where the simulator's event
+  // order would decide the synchronizer's first cycle.
+  task automatic run_reset_latency();
+    surface_t u;
+    u = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h9400, 35'h19_0000, 32'h3F00_0000);
+    add_surface_image(u, memory_image::SPARSE);
+    set_ports(100, 100, 8, 30, 0, 100, 4, 20, 0);
+    for (int step = 0; step < 16; step++) begin
+      wait_idle();
+      wait_fabric_quiet();
+      core_reset_with_fill($sformatf("idle core reset %0d", step), u, u, step % 8, 0,
+                           0.05 + 0.056 * real'(step));
+    end
+    flush_and_compare();
   endtask
 
   // Wide descriptor fields, drawn at random and then complemented, so every bit of every descriptor
@@ -3064,6 +3149,7 @@ module mslsu_tb;
       "split": run_split();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "reset_latency": run_reset_latency();
       "config": run_config();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
