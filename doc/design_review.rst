@@ -7,7 +7,10 @@ limits, errors and mode changes, and the area, pin, timing, clock and power
 budgets. Faults were reported only with a failing case. Later faults of the
 plan, found during implementation, are added the same way (R7 and R8). A
 second reading of the plan against the requirements gave C1 to C4, which were
-then run on the design as it stood. The
+then run on the design as it stood. C1 and C2 changed the architecture, so
+they had a review of their own, which read only the requirements and the
+specification's sections on the L2 link, both resets and write-backs, and
+gave A1 to A8. None of them needed a change to the RTL. The
 model checking of the mask cache protocol is reviewed the same way, and its
 faults are listed as M1 to M4. They were shown on the plan's write-buffer
 scheme, and their fixes are those of the implemented scheme, which the
@@ -245,6 +248,96 @@ specification and the MSLSU interface document.
        rewrite and are never changed. The allocator already ignored them.
      - Mask rewrite unit cases with those codes at 0 and random; testbench
        runs on surfaces of 2 and 4 samples whose fills hold such codes.
+   * - A1
+     - A fabric reset falls in the one fabric cycle in which the fabric side
+       shows released, which the core side may not sample. Read as written,
+       the fabric side "stays stopped" and the core side waits in released
+       for a phase it never sees, or steps from released to stopped, two
+       bits of a Gray-coded phase at once.
+     - medium (documents; the RTL and the link model do neither)
+     - The fabric side's phase register always copies the core side's phase,
+       and a reset only stops its pushes and pops and shows a reset, so the
+       core side steps to running, sees the reset and stops again. The
+       specification now says so, with this case as its example.
+     - L2 link model: resets at any time, from every pair of start phases
+       and either restart flag, no deadlock and no stale word; link unit
+       test with each reset swept over a period of the other clock.
+   * - A2
+     - Power-up with both resets asserted. The documents give no reset value
+       for the phase registers or the FIFO pointers, so in four-state
+       simulation the phase and ``l2_req_valid`` could stay unknown.
+     - medium (documents)
+     - The phase registers have no reset. An unknown phase is taken as
+       stopped, no side pushes or pops while it sees a reset, and the first
+       round clears the pointers and words. The specification now says so.
+     - Four-state reset simulation (``l2_req_valid`` and every other control
+       output known after reset, from all flops unknown); L2 link model
+       from every pair of start phases.
+   * - A3
+     - Unit A evicts a dirty line and its write-back waits in the fabric
+       port register. A's core is reset without a flush. Core B writes the
+       same pixel and flushes, and then the L2 takes A's old write-back,
+       which replaces B's pixel.
+     - medium
+     - No change to the RTL: the interface states that a core reset is not
+       a flush, that old write-backs are still performed, and that no other
+       core may write the unit's pixels until the L2 has answered the
+       unit's transactions from before the reset, so software flushes
+       first. A flush that waited for the fabric side's count would need a
+       new crossing for a case that already breaks the rule to flush before
+       a core reset.
+     - Testbench run ``core_reset``: the L2 model performs old requests
+       offered up to 4 ns after ``rst_core_n`` falls and fails a later one.
+   * - A4
+     - The per-pixel dirty bits (4,096 flops against 512) and their select
+       add about 9,000 to 14,000 cells, which the documents did not count
+       against the estimate of 52,000 on which the outline and the lane
+       count rest.
+     - medium
+     - The specification's section "Size" gives the synthesized count by
+       part: 13,571 cells for the dirty bits and their select, 57 for the
+       handshake. The outline was sized from that netlist (R8).
+     - ``make cell-budget`` on the synthesized netlist; the synthesized-count
+       bound of the sign-off limits in every whole run.
+   * - A5
+     - After ``rst_core_n`` the specification let the fabric side pop up to
+       three more requests and the interface "a request". At one request
+       every two fabric cycles, three cycles allow two.
+     - low
+     - Both documents say up to two, one every two cycles.
+     - The L2 model in every testbench run: at most one request every two
+       fabric cycles, and at most two requests taken from the FIFO after
+       each ``rst_core_n`` falls (both seen to fail on a forced valid).
+   * - A6
+     - The interface listed the id, address and data of a resent write-back
+       but not its pixel mask, so a testbench written from it would not
+       check the mask.
+     - low
+     - The interface names the pixel mask too.
+     - Testbench run ``fabric_reset``: the L2 model matches a resent
+       transaction by write flag, line and mask.
+   * - A7
+     - The interface called the ready outputs registers, but each is gated
+       by its domain's reset, and the path from the reset pin to the port
+       was in no budget.
+     - low
+     - The interface says the ready outputs are driven by registers and
+       gated by the reset. The specification's budget table gives the reset
+       arcs 1.0 ns, which the constraints set from both reset pins.
+     - Sign-off timing of the reset arcs in ``func`` (run record of the
+       whole run).
+   * - A8
+     - The interface gave 17 to 19 ns and 19 to 22 ns from a reset's release
+       to the first L2 request without saying which request or when it is
+       offered, and after a fabric reset an idle link has none to send.
+     - low
+     - The interface names the request and the moment it is offered, with
+       the testbench's figures: 27.4 to 28.4 ns after ``rst_core_n`` rises
+       and 17.7 to 20.7 ns after ``rst_fabric_n`` rises. The old core
+       figure was 9 to 10 ns short.
+     - Testbench runs ``reset_latency`` (16 core resets over the phases of
+       ``clk_fabric``) and ``fabric_reset``, which print the delay from each
+       release to the first L2 request.
 
 The models also show that the other rules of the implemented scheme are each
 needed: the D4 order of W, write buffer and bank, the R5 forward, the direct

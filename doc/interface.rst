@@ -719,9 +719,16 @@ harmless because every later transaction of that line is resent after it.
 pushing and popping, then clear their FIFO pointers and words, and run again
 once both have cleared and both resets are released. Each side learns of the
 other's reset and phase through two-flop synchronizers, so no FIFO pointer is
-ever cleared while the other side of that FIFO still uses it. On an idle link
-the first L2 request after a release leaves 17 to 19 ns after ``rst_core_n``
-rises, or 19 to 22 ns after ``rst_fabric_n`` rises. Each reset pin must stay
+ever cleared while the other side of that FIFO still uses it. The handshake
+delays the first L2 request after a release. After a core reset the
+descriptors are zero, so the earliest request is a fill for a load that
+follows the two config beats of its descriptor, the first of them taken in
+the first cycle of ``rf_req_ready``. On an idle link that fill is offered
+27.4 to 28.4 ns after ``rst_core_n`` rises. After a fabric reset the first
+request is the resend of a waiting transaction, offered 17.7 to 20.7 ns after
+``rst_fabric_n`` rises with the L2 ready from the first cycle. Both ranges
+are from RTL simulation over the phases of the other clock, and each
+synchronizer can add a cycle in silicon. Each reset pin must stay
 asserted for at least 8 cycles of ``clk_core``, the slower clock (9.4 ns), so
 that the other domain sees it.
 
