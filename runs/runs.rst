@@ -18,6 +18,7 @@ route-2                      2026-12-20 e0027a5      final, sign-off    +79.1 (b
 release-2                    2026-12-20 fc7bdf5      sign-off (part)    +62.1 (both)    0 (both)        +4.2        0         0          -          122,016
 release-3                    2026-12-20 e4c25d2      sign-off (whole)   +44.6 (both)    0 (both)        +4.2        0         0          19,323 um2 122,016
 release-4                    2026-12-20 a0095a3      SIGNOFF PASS       +36.4 (both)    0 (both)        +6.1        0         0          19,521 um2 124,629
+head-1                       2026-12-20 7228ba7      SIGNOFF PASS       +36.4 (both)    0 (both)        +6.1        0         0          19,521 um2 124,629
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -43,5 +44,8 @@ release-2 row gave the first path of the timing report, the reset's bound from `
 
 The release-4 row is release-3 with a leaf buffer for each SRAM and a hold margin of 15 ps, and it gave SIGNOFF
 PASS (``runs/release-4.rst``).
+The head-1 row is the same layout with the outline of the RTL freeze set in the floorplan, the outline goal
+in the limits and nothing pending. Its sign-off compared every recorded figure and found each one unchanged
+(``runs/head-1.rst``).
 ``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4, and a later
 whole run holds its main figures to it.
