@@ -89,7 +89,6 @@
       "+test=split",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_latency",
       "+test=config",
       "+test=random +seed=2",
       "+test=backpressure +seed=3"

@@ -335,9 +335,9 @@ specification and the MSLSU interface document.
        the testbench's figures: 27.4 to 28.4 ns after ``rst_core_n`` rises
        and 17.7 to 20.7 ns after ``rst_fabric_n`` rises. The old core
        figure was 9 to 10 ns short.
-     - Testbench runs ``reset_latency`` (16 core resets over the phases of
-       ``clk_fabric``) and ``fabric_reset``, which print the delay from each
-       release to the first L2 request.
+     - Testbench runs ``core_reset`` (17 core resets on an idle link, 16 of
+       them spread over the phases of ``clk_fabric``) and ``fabric_reset``,
+       which print the delay from each release to the first L2 request.
 
 The models also show that the other rules of the implemented scheme are each
 needed: the D4 order of W, write buffer and bank, the R5 forward, the direct

@@ -2469,6 +2469,7 @@ module mslsu_tb;
     core_reset_with_fill("sequence 17, old and new fills to different lines", u, v, 1, 1);
     core_reset_sweep();
     flush_and_compare();
+    reset_latency_sweep(u);
   endtask
 
   // The first beat offered through a reset must be taken in the first cycle in which
@@ -2908,10 +2909,7 @@ module mslsu_tb;
   // stays on its usual point of the core cycle, and the core edge is chosen so that the releases
   // spread over the clk_fabric cycle, at least 50 ps from its edges, where the simulator's event
   // order would decide the synchronizer's first cycle.
-  task automatic run_reset_latency();
-    surface_t u;
-    u = make_surface(FMT_R32, 3, 3, 32, 16, 1, 35'h9400, 35'h19_0000, 32'h3F00_0000);
-    add_surface_image(u, memory_image::SPARSE);
+  task automatic reset_latency_sweep(surface_t u);
     set_ports(100, 100, 8, 30, 0, 100, 4, 20, 0);
     for (int step = 0; step < 16; step++) begin
       wait_idle();
@@ -3149,7 +3147,6 @@ module mslsu_tb;
       "split": run_split();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
-      "reset_latency": run_reset_latency();
       "config": run_config();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
