@@ -874,7 +874,13 @@ above, which joins the limits as the goal on ``die_area_um2``:
      - 271.890
      - 49,669.4
 
-The utilization at the floorplan is 53.0% and the aspect ratio 1.500. A later
-change to the RTL needs a reason from a report, a review item or a failing
-test, and is recorded in its commit message and in the run records.
+The utilization at the floorplan is 53.0% and the aspect ratio 1.500. From
+the freeze on, the outline is a setting of the floorplan (``DIE_AREA`` and
+``CORE_AREA`` in ``flow/config.mk``), no longer derived from the netlist, so
+a later netlist change does not move it. The floorplan step reports the
+utilization that results beside the outline that the netlist would give at
+53% and 3:2, and the floorplan check holds the core and die to the table
+above. A later change to the RTL needs a reason from a report, a review item
+or a failing test, and is recorded in its commit message and in the run
+records.
 
