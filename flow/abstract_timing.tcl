@@ -1,22 +1,10 @@
 # Port timing of the routed block at one corner, as the hand-off timing model states it
 
 set corner $::env(HANDOFF_CORNER)
-set platform $::env(PLATFORM_DIR)
 set out $::env(ABSTRACT_CSV)
 
-# Layout and libraries
-read_db $::env(ROUTED_ODB)
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach vt {LVT SLVT} {
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-            read_liberty $lib
-        }
-    }
-}
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_spef $::env(ROUTED_SPEF)
+# Layout, libraries and parasitics
+source [file join [file dirname [info script]] read_routed.tcl]
 
 # Constraints of the model
 # The view's own copy, without the port drivers, so the ports see the same zero slew as the model's first

@@ -3,22 +3,10 @@
 # Each corner is written in a session of its own. With several corners loaded, every view got the slow
 # corner's clock-to-output, which would hide hold misses at the parent.
 set corner $::env(HANDOFF_CORNER)
-set platform $::env(PLATFORM_DIR)
 set out $::env(HANDOFF_DIR)
 
-# Layout and libraries
-read_db $::env(ROUTED_ODB)
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach vt {LVT SLVT} {
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-            read_liberty $lib
-        }
-    }
-}
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_spef $::env(ROUTED_SPEF)
+# Layout, libraries and parasitics
+source [file join [file dirname [info script]] read_routed.tcl]
 
 # Constraints without the port drivers
 # The driving cell of the constraints is counted into every arc of a timing model, which made the parent read
