@@ -82,7 +82,8 @@ check-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mslsu_$(corne
 	$(check_abstract)
 
 $(HANDOFF_DIR)/handoff.done: $(FLOW_WORK)/final.done flow/handoff.tcl flow/memory_map.csv constraints/func.sdc \
-	  constraints/scan_shift.sdc scripts/check_handoff.py flow/abstract_timing.tcl scripts/check_abstract.py
+	  constraints/scan_shift.sdc scripts/check_handoff.py flow/abstract_timing.tcl scripts/check_abstract.py \
+	  flow/read_routed.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/views
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
