@@ -2,121 +2,198 @@ MSLSU integration notes
 =======================
 
 ``mslsu`` is delivered as one hard block: a die of 182.682 x 271.890 um with
-its 14 SRAM macros inside, two clocks (``clk_core`` and ``clk_fabric``) and
-one supply pair (``VDD``, ``VSS``). What is seen at its ports is specified in
-the MSLSU interface document, and the floorplan, clocking and budgets in the
-MSLSU design specification. This note lists the views that go to the chip
-and the rules that the chip must keep.
+its 14 SRAM macros inside, two asynchronous clocks (``clk_core`` and
+``clk_fabric``) and one supply pair (``VDD``, ``VSS``). What is seen at its
+ports is specified in the MSLSU interface document, and the floorplan,
+clocking and budgets in the MSLSU design specification. These notes give the
+views that go to the chip and what the chip must provide and keep. Figures
+come from run release-1.0 (commit 4d62573) unless another run is named.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
-database and then checks them against each other with
-``scripts/check_handoff.py``.
+database, compares the timing models with the block's own timing, and checks
+the views against each other (``scripts/check_abstract.py`` and
+``scripts/check_handoff.py``).
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - made by
    * - ``mslsu.gds``
      - routed layout; the SRAM macros are references to the kit's cells,
        which the chip's GDS merge fills in
+     - the flow's GDS merge of the routed database
    * - ``mslsu.lef``
-     - abstract with every pin, the supply pins and obstructions over the
-       used routing layers
+     - abstract with every signal pin, the M9 supply straps as pins and
+       obstructions over M1 to M9
+     - abstract writer of the router, from the routed database
    * - ``mslsu_SS.lib``, ``mslsu_TT.lib``, ``mslsu_FF.lib``
-     - extracted timing models, one for each corner
+     - timing models of mode ``func``, one for each corner
+     - timing model writer of the router's timing engine, from the routed
+       netlist and its extracted parasitics, one session a corner
    * - ``mslsu.v``
      - routed netlist, for flat timing and gate-level simulation
+     - the router
    * - ``mslsu.spef``
      - parasitics of the routed layout (the kit has one RC corner)
+     - the flow's extraction
    * - ``func.sdc``, ``scan_shift.sdc``
      - constraints of the two modes, as the block was closed with them
+     - ``constraints/``
    * - ``scan_chains.txt``
-     - order of the 16 scan chains after the clock tree
+     - the 16 scan chains: clock, scan-in and scan-out pin, length and the
+       flops in shift order
+     - the scan stitching step, after the clock tree
    * - ``memory_map.csv``
      - the architectural arrays and the macros that hold them
+     - ``flow/memory_map.csv``, checked against both netlists
 
-Each timing model is written in a session with only its own corner loaded,
-because a model written with several corners loaded takes the slow corner's
-clock-to-output for the fast one, which would hide hold misses at the chip.
-The check therefore requires the mean clock-to-output of the three models to fall in
-the order FF < TT < SS, besides the same pins in the netlist, the abstract
-and every model, and both clocks marked as clocks.
+What the views leave out:
 
-The models are written from the functional constraints without their
-``set_driving_cell`` line, because a model counts the port's driving cell
-into every arc and the chip drives the pins with its own cells. They keep the
-block's 5% on-chip variation and the 10% derate of the typical-only SRAM
-views. The model writer applies the derates to the port checks only, so
-the hand-off script multiplies the clock-to-output, clock tree and reset
-arcs by the block's early and late factors afterwards. The chip should
-therefore give the model cells a derate of 1, or the 5% counts twice.
-``scripts/check_abstract.py`` compares every model with the block's own
-timing at its corner, port by port. The extraction leaves out exceptions
-with ``-through`` or ``-to``, which makes a model tighter, not looser. The
-constraints source the sign-off command's SDC helper for
-``at_mean_arrival``, which places each port budget at the mean clock arrival
-of that clock's port registers. A chip flow without the helper replaces
-those lines by its own clock reference.
+- The SRAMs have typical-corner views only, with a 10% derate in every
+  corner. Every path into or out of a macro, the block's power and its IR
+  drop are therefore estimates.
+- The models cover mode ``func``. Scan shift is timed from ``mslsu.v``,
+  ``mslsu.spef`` and ``scan_shift.sdc``.
+- The models are written from the functional constraints without their
+  ``set_driving_cell`` line, because a model counts the port's driving cell
+  into every arc and the chip drives the pins with its own cells. They keep
+  the 5% on-chip variation and the 10% derate of the typical-only SRAM
+  views. The model writer applies the derates to the port checks only, so
+  the hand-off script multiplies the clock-to-output, clock tree and reset
+  arcs by the block's early and late factors afterwards. The chip must
+  therefore give the model cells a derate of 1, or the 5% counts twice.
+  Exceptions with ``-through`` or ``-to`` are left out of a model, which
+  makes it tighter, not looser.
+- The constraints source the sign-off command's SDC helper for
+  ``at_mean_arrival``, which places each port budget at the mean clock
+  arrival of that clock's port registers. A chip flow without the helper
+  replaces those lines by its own clock reference.
+
+Each timing model is written in a session with only its own corner loaded.
+With several corners loaded, the fast model took the slow corner's
+clock-to-output, which would hide hold misses at the chip. The hand-off check
+requires the mean clock-to-output of the three models in the order
+FF < TT < SS, the same pins in the netlist, the abstract and every model, and
+both clocks marked as clocks.
+
+The models are compared with the block's own timing of the routed, extracted
+netlist at the same corner and mode, for the worst input and output of each
+interface and of the scan ports. A difference over 1% or 0.5 ps fails
+``make handoff``.
+
+.. list-table:: Largest difference of the models from the block, model less block, over the worst input and output of each interface (ps)
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock to output, latest
+     - clock to output, earliest
+   * - SS
+     - 0.00
+     - 0.00
+     - +0.27 (``l1_rsp_ready``, 603.4)
+     - -0.50 (``rf_rsp_valid``, 378.0)
+   * - TT
+     - 0.00
+     - 0.00
+     - -0.06 (``l2_req_data[52]``, 348.2)
+     - -0.24 (``l1_req_data[209]``, 281.0)
+   * - FF
+     - 0.00
+     - 0.00
+     - +0.19 (``l2_req_data[52]``, 275.9)
+     - -0.13 (``scan_out[14]``, 192.1)
+
+Over every port and both edges the largest difference is 0.74 ps (SS,
+``l1_req_addr[40]``, 0.16%). Before the hand-off script scaled the delay
+arcs, the models' clock-to-output was 13 to 29 ps short of the block's
+latest and 10 to 20 ps over its earliest (run record "Abstract 1").
 
 Clocks
 ------
 
-Both clocks enter on the south edge and are balanced inside the block. The
-port budgets (765 ps on the register-file ports, 530 ps on the L1 ports and
-400 ps on the L2 link) are counted from the mean arrival of the port
-registers, so the chip sees the insertion delay below on top of its own
-clock latency at the pins. The table gives the flow's tree report of run
-release-4, on estimated wires. Extracted, the sign-off of that run puts the
-mean arrival of the port registers at 321.9 ps (``clk_core``) and 258.2 ps
-(``clk_fabric``) at the slow corner and at 195.3 and 163.8 ps at the fast
-one, with every port register within 17.7 and 10.3 ps of its mean.
+The chip provides ``clk_core`` at 850 MHz (1176 ps) and ``clk_fabric`` at
+1.0 GHz (1000 ps), asynchronous to each other, and both at 100 MHz in scan
+shift. The block was closed with 35 ps (``clk_core``) and 30 ps
+(``clk_fabric``) of setup uncertainty and 8 ps of hold uncertainty, so the
+chip's jitter and its skew to the block's clock pins must stay within these.
+Both clock pins are on the south edge (``clk_core`` at x = 111.2 um,
+``clk_fabric`` at x = 71.6 um), and each clock is balanced inside the block.
 
-.. list-table::
+The port budgets (765 ps on the register-file ports, 530 ps on the L1 ports
+and 400 ps on the L2 link) count from the mean arrival of the block's port
+registers, so the chip's registers that talk to the block see this insertion
+delay on top of the chip's own latency to the block's pins. Every crossing
+between the two clocks is inside the block, so the chip needs no constraint
+between them for this block's sake.
+
+.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check)
    :header-rows: 1
 
    * - clock
      - port registers
-     - SS arrival, min / mean / max (ps)
-     - FF arrival, min / mean / max (ps)
+     - SS mean / spread (ps)
+     - TT mean / spread (ps)
+     - FF mean / spread (ps)
    * - ``clk_core``
-     - 1,779
-     - 341.8 / 356.5 / 375.7
-     - 180.0 / 188.0 / 204.2
+     - 1,802
+     - 321.9 / 17.7
+     - 241.1 / 14.2
+     - 195.3 / 11.9
    * - ``clk_fabric``
      - 567
-     - 279.6 / 286.8 / 293.5
-     - 151.6 / 157.0 / 162.3
+     - 258.2 / 10.3
+     - 198.1 / 9.6
+     - 163.8 / 9.5
 
-The two clocks are asynchronous to each other. Every crossing is inside the
-block, so the chip needs no constraint between them for this block's sake.
+The spread is the largest distance of a port register from the mean, against
+5% of the period allowed (58.8 and 50.0 ps).
 
 Hold at the chip
 ----------------
 
-At the fast corner the sign-off of run release-4 reads the block's worst hold
-slack as +6.1 ps, on a path from an input port (``scan_in[0]``) to its
-register, with the minimum input delay of 0 at the port registers' mean clock
-arrival. The worst path between the block's own registers has +8.0 ps.
-Flat timing at a parent has read hold inside a block 4 to 6 ps worse than the
-block alone, which these figures cover. The chip should still time the block
-flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
+At the fast corner the block's worst hold slack is +6.1 ps, on the path from
+``scan_in[0]`` to its register, with the minimum input delay of 0 at the port
+registers' mean clock arrival. The worst output hold slack is
++37.8 ps (``rf_rsp_data[247]``). Flat timing at a parent has read hold
+inside a block 4 to 6 ps worse than the block alone, and the block keeps a
+15 ps hold margin in its own repair for that. The chip should still time the
+block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
 block's instance path, rather than rely on the models alone, and must keep
 the minimum input delay of 0 at every input.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the M9 straps of the block. Signals use M1 to M7
-only, so the chip can route M8 and M9 over the block outside the straps. The
-3% static drop of the specification is the block's own share, measured from
-its M9 pins, and the chip grid's drop down to those pins comes on top of it.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.0 um wide, over the whole
+core height (y = 2.15 to 269.77 um). ``VDD`` has 17 straps, centred at
+x = 7.68 um and every 10.8 um up to 180.48 um. ``VSS`` has 16 straps centred
+5.4 um to the west of each ``VDD`` strap from x = 13.08 um up to 175.08 um,
+and a short one at x = 5.48 um over the tag macros. Below them the grid has
+0.1 um M8 straps of each net every 10.8 um, the cells' M1 and M2 rails, and
+via stacks down to the rails and to the macros' M4 power pins. Signals use M1
+to M7 only, so the chip can route M8 and M9 over the block between the
+straps.
 
-Rules for the chip
-------------------
+The block's own static IR drop, with each rail fed ideally at its M9 straps
+and the estimated macro power of the specification, is 2.50% (17.5 mV) on ``VDD`` and
+2.28% (16.0 mV) on ``VSS`` at the typical corner (0.7 V). The specification's 3% is
+the limit of the whole rail, and the drop of the chip's grid down to the
+block's straps adds to the block's own. That leaves the chip's grid
+0.50% (3.5 mV) on ``VDD`` and 0.72% (5.0 mV) on ``VSS`` at this block, which the chip's
+bump and strap plan over the block must meet, or the block's grid must be
+made denser. The block draws 97.4 mW at the typical corner on the
+testbench's workload, of which 79.5 mW is the macros' share from their
+typical views (estimates).
+
+Reset and link rules
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +208,67 @@ Rules for the chip
      - The other clock domain must see it through a synchronizer.
    * - Between two flushes, at most one core writes a given pixel, and a
        core that reads pixels written by another flushes first.
-     - Each core's unit caches mask lines on its own.
+     - Each core's unit caches mask lines on its own, and a write-back
+       replaces the pixels of its mask whole.
+   * - Software flushes a unit before ``rst_core_n`` when its pixels are
+       needed, and another core writes none of the unit's pixels until the
+       L2 has answered every transaction of the unit from before the reset.
+     - A core reset is not a flush. It loses the dirty lines, but
+       write-backs that the unit already sent still reach the L2.
+   * - The L2 is reset with ``rst_fabric_n`` and keeps its data over the
+       reset. It may see a resent fill or write-back twice.
+     - After a fabric reset the unit resends, in order, every transaction
+       that had no response.
    * - ``test_mode`` and ``scan_en`` are held low in functional operation.
      - They force the resets released and the clock gates open.
-   * - In scan shift both clocks run at 10 ns with ``test_mode`` and
-       ``scan_en`` high. Chains 0 to 13 shift on ``clk_core`` (pins on the
-       south edge) and 14 and 15 on ``clk_fabric`` (north edge).
-     - Each chain stays in one clock domain. The scan flops have only an
-       inverting output, so a bit is inverted at every flop it passes;
-       ``scan_chains.txt`` gives the order.
+
+After ``rst_core_n`` falls, the fabric side may still send up to two L2
+requests in the next three ``clk_fabric`` cycles, and it drops the responses
+of every transaction from before the reset. After either reset the link's
+handshake stops both sides, clears the crossing FIFOs and releases them, so
+the first L2 request after a release waits for it. The interface document
+gives the delays (section "Resets").
+
+Scan
+----
+
+Full scan in 16 chains, each within one clock domain. The scan flops have
+only an inverting output, so a bit is inverted at every flop that it passes,
+and ``scan_chains.txt`` gives the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - scan pins
+   * - 0 to 13
+     - ``clk_core``
+     - 1,678 or 1,679
+     - ``scan_in[0:13]``, ``scan_out[0:13]`` on the south edge
+   * - 14 and 15
+     - ``clk_fabric``
+     - 822 and 821
+     - ``scan_in[14:15]``, ``scan_out[14:15]`` in the middle of the north
+       edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional (``func``)
+     - 0
+     - 0
+     - 1176 and 1000 ps
+   * - scan shift (``scan_shift``)
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+
+``test_mode`` holds every synchronized reset released, and ``scan_en`` opens
+every clock gate. The scan shift simulation of the routed netlist shifts a
+pattern through all 16 chains (``make scan-shift``).

@@ -19,6 +19,7 @@ release-2                    2026-12-20 fc7bdf5      sign-off (part)    +62.1 (b
 release-3                    2026-12-20 e4c25d2      sign-off (whole)   +44.6 (both)    0 (both)        +4.2        0         0          19,323 um2 122,016
 release-4                    2026-12-20 a0095a3      SIGNOFF PASS       +36.4 (both)    0 (both)        +6.1        0         0          19,521 um2 124,629
 head-1                       2026-12-20 7228ba7      SIGNOFF PASS       +36.4 (both)    0 (both)        +6.1        0         0          19,521 um2 124,629
+release-1.0                  2026-12-20 4d62573      SIGNOFF PASS       +36.4 (both)    0 (both)        +6.1        0         0          19,521 um2 124,629
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -47,5 +48,8 @@ PASS (``runs/release-4.rst``).
 The head-1 row is the same layout with the outline of the RTL freeze set in the floorplan, the outline goal
 in the limits and nothing pending. Its sign-off compared every recorded figure and found each one unchanged
 (``runs/head-1.rst``).
+The release-1.0 row is the release run: the same RTL, constraints and layout scripts under the release bars,
+with the testbench's new checks and the hand-off models' derate fix, and ``make handoff`` after it
+(``runs/release-1.0.rst``).
 ``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4, and a later
 whole run holds its main figures to it.
