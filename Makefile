@@ -28,7 +28,7 @@ build/keys/synth.key: $(PLATFORM_DIR).sha256 FORCE
 # Scripts that only stages after placement read
 AFTER_PLACE_SCRIPTS = flow/scan_netlist.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl \
 	flow/report_tree.tcl flow/final.tcl flow/report_final.tcl flow/handoff.tcl flow/abstract_timing.tcl \
-	flow/read_routed.tcl
+	flow/read_routed.tcl flow/hold_repair.tcl flow/post_cts.tcl flow/sram_clock.tcl
 
 build/keys/place.key: $(SYNTH_NETLIST) FORCE
 	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(filter-out $(AFTER_PLACE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/scan_shift.sdc
@@ -91,6 +91,13 @@ signoff: final doc/layout.png check-vt check-memory-map check-final reset-x
 	$(MAKE) scan-shift SCAN_DEF=$(FLOW_WORK)/results/asap7/mslsu/base/6_final.def \
 	  SCAN_CHAINS=$(FLOW_WORK)/results/asap7/mslsu/base/4_scan_chains.txt SCAN_DIR=build/sim/scan_final
 	signoff run signoff/mslsu.toml --out build/signoff/full $(SIGNOFF_ARGS)
+	$(MAKE) check-hold-repair
+
+# Hold-repair cells of the routed netlist by the paths they delay, against the target of release 1.1
+HOLD_REPAIR_MAX = 5000
+.PHONY: check-hold-repair
+check-hold-repair: final
+	python3 scripts/hold_repair_count.py $(FINAL_NETLIST) --max $(HOLD_REPAIR_MAX)
 
 # Protocol models, outside CI
 .PHONY: model

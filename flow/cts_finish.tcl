@@ -82,6 +82,7 @@ foreach entry $::sram_clock_pins {
     }
     set macro [string map {\\ {}} [[$iterm getInst] getName]]
     dict lappend sram_iterms $macro $iterm
+    dict set sram_inst $macro [$iterm getInst]
     dict lappend sram_pins $macro $macro/[[$iterm getMTerm] getName]
     dict set sram_place $macro [list $best_x $best_y [$best getName] $shortest $parent]
 }
@@ -96,6 +97,7 @@ foreach macro [dict keys $sram_pins] {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_sram -net_name clknet_sram]
     puts [format "cts_finish: %s on %s beside %s, %.1f um from its nearest register" \
         [join [dict get $sram_pins $macro]] [get_full_name $buffer] $leaf [expr {double($distance) / $dbu}]]
+    dict set sram_buffer $macro [$block findInst [get_full_name $buffer]]
 }
 estimate_parasitics -placement
 

@@ -12,9 +12,12 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
 
-# SRAM clock pins come off the clock before the tree and hang on its register leaves after it.
+# SRAM clock pins come off the clock before the tree and hang on its register leaves after it. After setup
+# repair, each macro's clock is moved up the tree while that mends hold at its inputs and the paths into it keep
+# SRAM_SETUP_RESERVE (ps) of setup slack at the slow corner (sram_clock.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
+export SRAM_SETUP_RESERVE = 60
 
 # Timing repair
 # Setup and hold are repaired after the tree and at global route, at the slow and the fast corner. The hold
@@ -22,6 +25,11 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
 # 10 ps margin in run release-3 (+4.2 ps at sign-off's fast corner), and leaves the 4 to 6 ps that flat timing
 # in a parent can take from a block.
 export HOLD_SLACK_MARGIN = 15
+# Hold repair uses the library's delay cells (hold_repair.tcl), also at global route. Its last pass keeps 30 ps
+# of setup slack, the release's floor at the slow corner. Without it the delay cells took the worst setup slack
+# to +21.4 ps, on a scan input whose hold fix is slower at the slow corner than that of BUFx2 cells.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)hold_repair.tcl
+export HOLD_REPAIR_SETUP_MARGIN = 30
 
 # ==============================================================================
 # Routing
