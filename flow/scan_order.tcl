@@ -1,10 +1,12 @@
 # Scan chains in clock leaf order, after the tree
 
-# Placement stitched each chain by location, before any clock leaf existed. Neighbours in a chain then sit on
-# different leaves, often behind different clock gates, whose arrivals differ by up to 40 ps at the fast corner,
-# so hold repair buffered most shift paths (19,436 buffers on 14,189 endpoints). Each chain keeps its flops and
-# its ends, but takes them leaf by leaf, each leaf at the mean of its places along the old order, so only the
-# steps between leaves need hold repair.
+# Placement stitched each chain by location, before any clock leaf existed. Each chain keeps its flops and its
+# ends, but takes them leaf by leaf, so that most shift steps stay within one leaf. A shift path is only the
+# launching flop's clock-to-Q delay, so a step to a flop that is clocked later needs hold repair, and one to a flop
+# clocked no later rarely does. The leaves therefore go in the order of the mean place of their flops along the
+# placement order, except that the next leaf is the latest-arriving of the next four that arrives no later than
+# the current one. Within a leaf the flops go from later to earlier arrival. After the tree this took the hold
+# buffers from 10,520 to 9,736, and those on shift paths from 2,433 to 1,944, for 8% more scan wire.
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
@@ -81,47 +83,120 @@ proc output_net {inst} {
     return $net
 }
 
+proc mean {values} {
+    expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}
+}
+
+# Clock arrival of a flop, the earliest of both corners, which is the fast corner's
+proc arrival {inst} {
+    get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise
+}
+
+proc distance {from to} {
+    lassign [$from getLocation] from_x from_y
+    lassign [$to getLocation] to_x to_y
+    expr {double(abs($from_x - $to_x) + abs($from_y - $to_y)) / $::dbu}
+}
+
 set listing [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
 puts $listing $header
 set steps_before 0
 set steps_after 0
+set steps_later 0
+set wire_before 0.0
+set wire_after 0.0
 foreach index $indices {
     set clock $clock_of($index)
     set units [units $members($index)]
 
-    # Leaf keys: the mean place of each leaf's units, the ends' leaves first and last
+    # Leaf keys and arrivals, the mean over each leaf's units
     array unset places
+    array unset arrivals
     set position 0
     foreach unit $units {
-        lappend places([leaf_of [lindex $unit end]]) $position
+        set leaf [leaf_of [lindex $unit end]]
+        lappend places($leaf) $position
+        lappend arrivals($leaf) [arrival [lindex $unit 0]]
         incr position
     }
+    set first [lindex $units 0]
+    set last [lindex $units end]
     array unset key
+    array unset leaf_arrival
     foreach leaf [array names places] {
-        set key($leaf) [expr {double([tcl::mathop::+ {*}$places($leaf)]) / [llength $places($leaf)]}]
+        set key($leaf) [mean $places($leaf)]
+        set leaf_arrival($leaf) [mean $arrivals($leaf)]
     }
-    set key([leaf_of [lindex $units 0 end]]) -1.0
-    set key([leaf_of [lindex $units end end]]) [expr {double([llength $units])}]
+    set key([leaf_of [lindex $last end]]) [expr {double([llength $units])}]
+    set key([leaf_of [lindex $first end]]) -1.0
 
-    set keyed {}
     set previous ""
-    foreach unit $units {
-        set leaf [leaf_of [lindex $unit end]]
+    set inst_previous ""
+    foreach inst [concat {*}$units] {
+        set leaf [leaf_of $inst]
         if {$leaf ne $previous} {
             incr steps_before
         }
         set previous $leaf
-        lappend keyed [list $key($leaf) $leaf $unit]
+        if {$inst_previous ne ""} {
+            set wire_before [expr {$wire_before + [distance $inst_previous $inst]}]
+        }
+        set inst_previous $inst
     }
-    set ordered {}
-    set previous ""
+
+    # Units of each leaf, later arrival first
+    array unset leaf_units
+    foreach unit [lrange $units 1 end-1] {
+        lappend leaf_units([leaf_of [lindex $unit end]]) [list [arrival [lindex $unit 0]] $unit]
+    }
+    set keyed {}
+    foreach leaf [array names leaf_units] {
+        lappend keyed [list $key($leaf) $leaf]
+        set leaf_units($leaf) [lsort -real -decreasing -index 0 $leaf_units($leaf)]
+    }
+    set remaining {}
     foreach item [lsort -real -index 0 $keyed] {
-        lassign $item - leaf unit
+        lappend remaining [lindex $item 1]
+    }
+
+    # Leaves in key order, each followed by the latest of the next four that arrives no later
+    set window 4
+    set ordered $first
+    set current [leaf_of [lindex $first end]]
+    while {[llength $remaining] > 0} {
+        set choice 0
+        for {set candidate 1} {$candidate < min($window, [llength $remaining])} {incr candidate} {
+            set leaf [lindex $remaining $candidate]
+            set chosen [lindex $remaining $choice]
+            if {$leaf_arrival($leaf) <= $leaf_arrival($current) && ($leaf_arrival($chosen) > $leaf_arrival($current)
+                    || $leaf_arrival($leaf) > $leaf_arrival($chosen))} {
+                set choice $candidate
+            }
+        }
+        set leaf [lindex $remaining $choice]
+        set remaining [lreplace $remaining $choice $choice]
+        foreach item $leaf_units($leaf) {
+            lappend ordered {*}[lindex $item 1]
+        }
+        set current $leaf
+    }
+    lappend ordered {*}$last
+
+    set previous ""
+    set inst_previous ""
+    foreach inst $ordered {
+        set leaf [leaf_of $inst]
         if {$leaf ne $previous} {
             incr steps_after
+            if {$previous ne "" && $leaf_arrival($leaf) > $leaf_arrival($previous)} {
+                incr steps_later
+            }
         }
         set previous $leaf
-        lappend ordered {*}$unit
+        if {$inst_previous ne ""} {
+            set wire_after [expr {$wire_after + [distance $inst_previous $inst]}]
+        }
+        set inst_previous $inst
     }
 
     # Stitching
@@ -178,4 +253,5 @@ while {$found} {
         set found 1
     }
 }
-puts "scan_order: steps between clock leaves $steps_before before, $steps_after after; $removed unloaded buffers removed"
+puts [format "scan_order: steps between clock leaves %d before, %d after (%d to a later leaf); scan wire %.0f um before, %.0f um after; %d unloaded buffers removed" \
+    $steps_before $steps_after $steps_later $wire_before $wire_after $removed]
