@@ -21,7 +21,7 @@ route: $(FLOW_WORK)/route.done
 final: $(FLOW_WORK)/final.done
 
 $(ROUTE_KEYS)/cts.key: $(FLOW_WORK)/place.done FORCE
-	@$(KEY) $@ $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_tree.tcl flow/post_cts.tcl \
+	@$(KEY) $@ $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_tree.tcl flow/post_cts.tcl flow/hold_repair.tcl flow/sram_clock.tcl \
 	  constraints/func.sdc
 
 $(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key $(FLOW_WORK)/place.done
@@ -32,7 +32,7 @@ $(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key $(FLOW_WORK)/place.done
 # Global routing stops with an error where overflow is left, so detailed routing never starts on a congested
 # global route.
 $(ROUTE_KEYS)/route.key: $(FLOW_WORK)/cts.done FORCE
-	@$(KEY) $@ $(ROUTE_RESULTS)/4_cts.odb flow/route.mk
+	@$(KEY) $@ $(ROUTE_RESULTS)/4_cts.odb flow/route.mk flow/hold_repair.tcl
 
 $(FLOW_WORK)/route.done: $(ROUTE_KEYS)/route.key $(FLOW_WORK)/cts.done
 	rm -f $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_*
