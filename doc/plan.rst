@@ -609,10 +609,26 @@ pins (25 fF each) on a register leaf pushed that leaf's registers to a 72 ps
 clock slew at the typical corner, over the 60 ps allowed (run record
 "Release 3").
 
+The SRAM views ask for 50 ps of hold and give 218 ps from clock to read data,
+so the paths into a macro are short and the paths out of it long. After setup
+repair, each macro's buffer is therefore moved up the tree one level at a
+time, as long as that improves the worst hold slack at the macro's inputs at
+the fast corner and the paths into the macro keep 60 ps of setup slack at the
+slow corner. A level is worth about 35 ps at the slow corner. In release 1.1
+the reorder-buffer, store-queue and one tag macro are clocked one or two
+levels above their register leaves, and the four mask-data macros stay at
+their leaves, because the fill path into them has too little setup slack. The
+buffer stands beside the tree's own buffer on the way down to the macro, so
+the tapped net gains one input pin and no long wire.
+
 The scan chains are then reordered along the clock leaves, and setup and hold
-are repaired with the constraints read again for the built tree. In run
-release-4 the ``clk_core`` registers are clocked 340.0 to 375.7 ps after the
-pin at the slow corner and the ``clk_fabric`` registers 276.4 to 293.5 ps, by
+are repaired with the constraints read again for the built tree. A shift step
+has only the flop's clock-to-output delay, so each chain goes from a leaf
+that is clocked later to one clocked no later where one of the next four
+leaves allows it, and through each leaf from later to earlier flops. Hold is
+repaired with the kit's HB delay cells as well as buffers, which every other
+step leaves out. In release 1.1 the ``clk_core`` registers are clocked 340.0 to 374.3 ps after the
+pin at the slow corner and the ``clk_fabric`` registers 276.5 to 294.6 ps, by
 the flow's own report (``flow/report_tree.tcl``).
 
 Scan
