@@ -7,7 +7,7 @@ its 14 SRAM macros inside, two asynchronous clocks (``clk_core`` and
 ports is specified in the MSLSU interface document, and the floorplan,
 clocking and budgets in the MSLSU design specification. These notes give the
 views that go to the chip and what the chip must provide and keep. Figures
-come from run release-1.0 (commit 4d62573) unless another run is named.
+come from run release-1.1 unless another run is named.
 
 Hand-off views
 --------------
@@ -188,9 +188,37 @@ the limit of the whole rail, and the drop of the chip's grid down to the
 block's straps adds to the block's own. That leaves the chip's grid
 0.50% (3.5 mV) on ``VDD`` and 0.72% (5.0 mV) on ``VSS`` at this block, which the chip's
 bump and strap plan over the block must meet, or the block's grid must be
-made denser. The block draws 97.4 mW at the typical corner on the
-testbench's workload, of which 79.5 mW is the macros' share from their
-typical views (estimates).
+made denser.
+
+.. list-table:: Power at the typical corner on the testbench's workload (sign-off power check, estimates)
+   :header-rows: 1
+
+   * - part
+     - release 1.0 (mW)
+     - release 1.1 (mW)
+   * - SRAM macros, from their typical views and the specification's estimates
+     - 79.5
+     - 79.5
+   * - clock tree and clock gates
+     - 5.4
+     - 5.4
+   * - registers
+     - 10.0
+     - 10.0
+   * - hold-repair cells
+     - 0.35
+     - 0.19
+   * - other logic
+     - 2.25
+     - 2.21
+   * - block
+     - 97.4
+     - 97.3
+
+The logic's share without the macros is 18.0 mW in release 1.0 and 17.8 mW in
+release 1.1. The macro figure is the macros' Liberty power (52.5 mW) and the
+27 mW that the specification gives them for IR analysis. The split by part is
+taken from the power check's table of instances.
 
 Reset and link rules
 --------------------
