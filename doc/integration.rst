@@ -142,15 +142,15 @@ between them for this block's sake.
      - TT mean / spread (ps)
      - FF mean / spread (ps)
    * - ``clk_core``
-     - 1,802
-     - 321.9 / 17.7
-     - 241.1 / 14.2
-     - 195.3 / 11.9
+     - 1,800
+     - 327.2 / 17.7
+     - 245.1 / 13.7
+     - 198.7 / 11.4
    * - ``clk_fabric``
      - 567
-     - 258.2 / 10.3
-     - 198.1 / 9.6
-     - 163.8 / 9.5
+     - 257.9 / 10.9
+     - 197.4 / 10.1
+     - 163.0 / 9.8
 
 The spread is the largest distance of a port register from the mean, against
 5% of the period allowed (58.8 and 50.0 ps).
@@ -158,10 +158,12 @@ The spread is the largest distance of a port register from the mean, against
 Hold at the chip
 ----------------
 
-At the fast corner the block's worst hold slack is +6.1 ps, on the path from
-``scan_in[0]`` to its register, with the minimum input delay of 0 at the port
-registers' mean clock arrival. The worst output hold slack is
-+37.8 ps (``rf_rsp_data[247]``). Flat timing at a parent has read hold
+At the fast corner the block's worst hold slack is +9.4 ps, on a scan shift
+step, and the worst from an input is +9.8 ps (``rf_req_tag[8]``), with the
+minimum input delay of 0 at the port registers' mean clock arrival. The worst
+output hold slack is +41.1 ps (``rf_rsp_data[158]``). Hold is repaired with the
+kit's HB delay cells as well as buffers, so 9,098 hold-repair cells sit on the
+block's short paths, 1,153 of them behind its inputs. Flat timing at a parent has read hold
 inside a block 4 to 6 ps worse than the block alone, and the block keeps a
 15 ps hold margin in its own repair for that. The chip should still time the
 block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
@@ -196,7 +198,7 @@ made denser.
    * - part
      - release 1.0 (mW)
      - release 1.1 (mW)
-   * - SRAM macros, from their typical views and the specification's estimates
+   * - SRAM macros
      - 79.5
      - 79.5
    * - clock tree and clock gates
@@ -205,20 +207,20 @@ made denser.
    * - registers
      - 10.0
      - 10.0
-   * - hold-repair cells
-     - 0.35
-     - 0.19
-   * - other logic
-     - 2.25
-     - 2.21
+   * - other logic, with the hold-repair cells
+     - 2.6 (0.35)
+     - 2.4 (0.19)
    * - block
      - 97.4
      - 97.3
 
 The logic's share without the macros is 18.0 mW in release 1.0 and 17.8 mW in
 release 1.1. The macro figure is the macros' Liberty power (52.5 mW) and the
-27 mW that the specification gives them for IR analysis. The split by part is
-taken from the power check's table of instances.
+27 mW that the specification gives them for IR analysis. The hold-repair
+cells' share, in parentheses, is taken from the power check's table of
+instances. They drew 0.35 mW in release 1.0, so the 5,018 fewer cells of
+release 1.1 saved 0.16 mW. The SRAM clocks that moved up the tree left the
+macros' power as it was.
 
 Reset and link rules
 --------------------

@@ -23,6 +23,7 @@ release-1.0                  2026-12-20 4d62573      SIGNOFF PASS       +36.4 (b
 hold-1, attempt 5            2026-12-21 (trial)      detailed route     +21.4 (both)    0 (both)        +7.8        0         0          -          119,924
 hold-1, attempt 11           2026-12-21 (trial)      final              +31.6 (both)    0 (both)        +8.2        0         0          -          120,242
 record-1.1                   2026-12-21 e538170      sign-off (part)    +39.5 (both)    0 (both)        +9.4        0         0          19,125 um2 120,242
+release-1.1                  2026-12-21 1678aa0      SIGNOFF PASS       +39.5 (both)    0 (both)        +9.4        0         0          19,125 um2 120,242
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -56,7 +57,8 @@ with the testbench's new checks and the hand-off models' derate fix, and ``make 
 (``runs/release-1.0.rst``).
 The hold-1 rows are trial builds of the hold-repair recovery, timed by the router's own extraction at the slow
 and fast corner (``runs/hold-1.rst``); attempt 11 is the adopted flow, which the later rows rebuilt byte for byte.
-The record-1.1 row is a sign-off run of the checks whose figures moved, with ``--record`` (``runs/release-1.1.rst``).
+The record-1.1 row is a sign-off run of the checks whose figures moved, with ``--record``, and the release-1.1 row
+the release run of the same layout, with ``make handoff`` after it (``runs/release-1.1.rst``).
 
-``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4, and a later
-whole run holds its main figures to it.
+``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4 and rewrote
+it in run record-1.1, and a later whole run holds its main figures to it.
