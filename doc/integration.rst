@@ -7,7 +7,7 @@ its 14 SRAM macros inside, two asynchronous clocks (``clk_core`` and
 ports is specified in the MSLSU interface document, and the floorplan,
 clocking and budgets in the MSLSU design specification. These notes give the
 views that go to the chip and what the chip must provide and keep. Figures
-come from run release-1.1 unless another run is named.
+come from run release-1.1 (commit 1678aa0) unless another run is named.
 
 Hand-off views
 --------------
@@ -163,7 +163,7 @@ step, and the worst from an input is +9.8 ps (``rf_req_tag[8]``), with the
 minimum input delay of 0 at the port registers' mean clock arrival. The worst
 output hold slack is +41.1 ps (``rf_rsp_data[158]``). Hold is repaired with the
 kit's HB delay cells as well as buffers, so 9,098 hold-repair cells sit on the
-block's short paths, 1,153 of them behind its inputs. Flat timing at a parent has read hold
+block's short paths, 1,153 of them on port paths. Flat timing at a parent has read hold
 inside a block 4 to 6 ps worse than the block alone, and the block keeps a
 15 ps hold margin in its own repair for that. The chip should still time the
 block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the

@@ -614,10 +614,10 @@ so the paths into a macro are short and the paths out of it long. After setup
 repair, each macro's buffer is therefore moved up the tree one level at a
 time, as long as that improves the worst hold slack at the macro's inputs at
 the fast corner and the paths into the macro keep 60 ps of setup slack at the
-slow corner. A level is worth about 35 ps at the slow corner. In release 1.1
-the reorder-buffer, store-queue and one tag macro are clocked one or two
-levels above their register leaves, and the four mask-data macros stay at
-their leaves, because the fill path into them has too little setup slack. The
+slow corner. A level is worth 35 to 60 ps at the slow corner. In release 1.1
+the four reorder-buffer, the four store-queue and one tag macro are clocked one
+or two levels above their register leaves, and the other tag macro and the
+four mask-data macros stay at their leaves, because the fill path into them has too little setup slack. The
 buffer stands beside the tree's own buffer on the way down to the macro, so
 the tapped net gains one input pin and no long wire.
 
