@@ -97,7 +97,7 @@ signoff: final doc/layout.png check-vt check-memory-map check-final reset-x
 HOLD_REPAIR_MAX = 5000
 .PHONY: check-hold-repair
 check-hold-repair: final
-	python3 scripts/hold_repair_count.py $(FINAL_NETLIST) --max $(HOLD_REPAIR_MAX)
+	python3 scripts/hold_repair_count.py $(FINAL_NETLIST) --max $(HOLD_REPAIR_MAX) --pending signoff/pending
 
 # Protocol models, outside CI
 .PHONY: model

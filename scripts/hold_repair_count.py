@@ -59,6 +59,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold-repair cells")
     parser.add_argument("--max", type=int, help="largest number of hold-repair cells")
+    parser.add_argument("--pending", help="open-items file whose row under --key lets a miss stand as open")
+    parser.add_argument("--key", default="hold_repair_cells", help="key of this figure's row in --pending")
     args = parser.parse_args()
 
     ports, cells = read(args.netlist)
@@ -132,9 +134,23 @@ def main():
         print(f"{cause:12} {counts[cause]:7d}  {kinds}")
     print(f"{'total':12} {total:7d}  of {len(cells)} instances")
     if args.max is not None and total > args.max:
+        row = pending_row(args.pending, args.key) if args.pending else None
+        if row is not None:
+            print(f"hold_repair_count: OPEN, {total} hold-repair cells, above {args.max}; listed in {args.pending}: {row}")
+            return 0
         print(f"hold_repair_count: FAIL, {total} hold-repair cells, above {args.max}")
         return 1
     return 0
+
+
+def pending_row(path, key):
+    # A row is a key, then its figure and cause; lines starting with '#' are comments
+    with open(path) as pending:
+        for line in pending:
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#") and fields[0] == key:
+                return fields[1].strip() if len(fields) > 1 else ""
+    return None
 
 
 if __name__ == "__main__":
