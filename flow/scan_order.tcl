@@ -130,6 +130,16 @@ foreach index $indices {
     set key([leaf_of [lindex $last end]]) [expr {double([llength $units])}]
     set key([leaf_of [lindex $first end]]) -1.0
 
+    # A synchronizer's first stage can sit on another leaf than its second; its own arrival serves the counts below
+    foreach unit $units {
+        foreach inst $unit {
+            set leaf [leaf_of $inst]
+            if {![info exists leaf_arrival($leaf)]} {
+                set leaf_arrival($leaf) [arrival $inst]
+            }
+        }
+    }
+
     set previous ""
     set inst_previous ""
     foreach inst [concat {*}$units] {
