@@ -91,7 +91,23 @@ signoff: final doc/layout.png check-vt check-memory-map check-final reset-x
 	$(MAKE) scan-shift SCAN_DEF=$(FLOW_WORK)/results/asap7/mslsu/base/6_final.def \
 	  SCAN_CHAINS=$(FLOW_WORK)/results/asap7/mslsu/base/4_scan_chains.txt SCAN_DIR=build/sim/scan_final
 	signoff run signoff/mslsu.toml --out build/signoff/full $(SIGNOFF_ARGS)
-	$(MAKE) check-hold-repair
+	$(MAKE) ir-report check-hold-repair
+
+# Static IR drop of the last sign-off run: the worst drop and how it divides over the grid, the current into each
+# M9 pin, and the map beside the layout picture
+IR_DIR = build/signoff/full/ir
+MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+.PHONY: ir-report
+ir-report:
+	mkdir -p build/ir
+	for net in VDD VSS; do \
+	  python3 scripts/ir_breakdown.py --current $(IR_DIR)/$$net.current.csv --voltage $(IR_DIR)/$$net.voltage.csv \
+	    --def build/final/mslsu.def $(MACRO_LEFS) --net $$net --supply 0.7 --out build/ir/$$net.txt > /dev/null || exit 1; \
+	  python3 scripts/ir_pin_currents.py --current $(IR_DIR)/$$net.current.csv --def build/final/mslsu.def \
+	    --net $$net > build/ir/$$net.pins.txt || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/ir_map.py doc/ir_map.png --ir $(IR_DIR) --def build/final/mslsu.def --lef $(PLATFORM_LEFS)
+	grep -h "^  total\|^Breakdown" build/ir/VDD.txt build/ir/VSS.txt
 
 # Hold-repair cells of the routed netlist by the paths they delay, against the target of release 1.1
 HOLD_REPAIR_MAX = 5000
