@@ -28,7 +28,7 @@ build/keys/synth.key: $(PLATFORM_DIR).sha256 FORCE
 # Scripts that only stages after placement read
 AFTER_PLACE_SCRIPTS = flow/scan_netlist.tcl flow/cts.tcl flow/cts_finish.tcl flow/scan_order.tcl \
 	flow/report_tree.tcl flow/final.tcl flow/report_final.tcl flow/handoff.tcl flow/abstract_timing.tcl \
-	flow/read_routed.tcl flow/hold_repair.tcl flow/post_cts.tcl flow/sram_clock.tcl
+	flow/read_routed.tcl flow/hold_repair.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/eco_setup.tcl
 
 build/keys/place.key: $(SYNTH_NETLIST) FORCE
 	@$(KEY) $@ $(SYNTH_NETLIST) flow/config.mk $(filter-out $(AFTER_PLACE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/func.sdc constraints/scan_shift.sdc

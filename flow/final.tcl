@@ -4,3 +4,5 @@
 # those of the platform's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source [file join [file dirname [info script]] eco_setup.tcl]

@@ -35,8 +35,10 @@ export HOLD_REPAIR_SETUP_MARGIN = 30
 # Routing
 # ==============================================================================
 
-# Signals stay on M2 to M7 (config.mk), under the M8 and M9 straps. Global routing stops with an error where
-# overflow is left, so detailed routing starts only from a clean global route.
+# Signals stay on M2 to M7 (config.mk), under the M8 and M9 straps. Global routing stops with an error only
+# where gcell edges are left with no free track. Edges over the capacity less the layer adjustments but with free
+# tracks are reported and routing goes on: release 1.1 left 3,350 such tracks on 2,453 edges, 3,020 of them on
+# M6, and detailed routing cleared them.
 
 # ==============================================================================
 # GDS and final report
@@ -46,7 +48,11 @@ export HOLD_REPAIR_SETUP_MARGIN = 30
 export GDS_ALLOW_EMPTY = fake.*
 
 # M8 and M9 have no resistance in the platform's values, which stops the drop analysis of the final report.
+# The same step runs the setup ECO on the routed database (eco_setup.tcl), to the release floor of 30 ps at the
+# slow corner, and takes back any swap that leaves a hold path under 10 ps at the fast corner.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final.tcl
+export ECO_SETUP_TARGET = 30
+export ECO_HOLD_FLOOR = 10
 
 # Routed timing, each corner with its own reading of the SPEF
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)report_final.tcl
