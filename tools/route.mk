@@ -29,8 +29,8 @@ $(FLOW_WORK)/cts.done: $(ROUTE_KEYS)/cts.key $(FLOW_WORK)/place.done
 	$(ROUTE_LAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" cts
 	touch $@
 
-# Global routing stops with an error where overflow is left, so detailed routing never starts on a congested
-# global route.
+# Global routing stops with an error only where gcell edges are left with no free track, so detailed routing
+# never starts on such a global route (README.rst of this folder).
 $(ROUTE_KEYS)/route.key: $(FLOW_WORK)/cts.done FORCE
 	@$(KEY) $@ $(ROUTE_RESULTS)/4_cts.odb flow/route.mk flow/hold_repair.tcl
 
@@ -44,7 +44,7 @@ $(FLOW_WORK)/route.done: $(ROUTE_KEYS)/route.key $(FLOW_WORK)/cts.done
 # The routed DEF, the GDS and the netlist that they came from are copied to build/final, where sign-off reads
 # them, whichever work folder they came from.
 $(ROUTE_KEYS)/final.key: $(FLOW_WORK)/route.done FORCE
-	@$(KEY) $@ $(ROUTE_RESULTS)/5_route.odb flow/route.mk flow/final.tcl flow/report_final.tcl
+	@$(KEY) $@ $(ROUTE_RESULTS)/5_route.odb flow/route.mk flow/final.tcl flow/eco_setup.tcl flow/report_final.tcl
 
 $(FLOW_WORK)/final.done: $(ROUTE_KEYS)/final.key $(FLOW_WORK)/route.done
 	rm -f $(ROUTE_RESULTS)/6_*
