@@ -5,8 +5,10 @@
 # fill data into the mask-data SRAMs through the delay cells of the tree's hold repair, have many LVT cells. Each
 # LVT cell on a path under ECO_SETUP_TARGET (ps, slow corner, extracted wires) takes its SLVT twin, which has the
 # same footprint and pins, so no wire moves. A swap whose cell then carries a hold path under ECO_HOLD_FLOOR (ps,
-# fast corner), or under its own hold slack before the swap where that was less, is taken back. Delay cells,
-# registers, clock gates, the clock tree and cells that the flow marks untouchable keep their cells.
+# fast corner), or under its own hold slack before the swap where that was less, is taken back. That check also
+# lets the delay cells of hold repair swap, as on the scan input into return_data[2] (an HB4 after a port
+# buffer, +24.7 ps at sign-off with it in LVT). Registers, clock gates, the clock tree and cells that the flow
+# marks untouchable keep their cells.
 set target [expr {double($::env(ECO_SETUP_TARGET))}]
 set hold_floor [expr {double($::env(ECO_HOLD_FLOOR))}]
 set report [open $::env(REPORTS_DIR)/6_eco_setup.rpt w]
@@ -23,7 +25,7 @@ file delete $spef
 
 proc slvt_twin {inst} {
     set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || ![string match *_ASAP7_75t_L $master] || [string match HB* $master]} {
+    if {[$inst isDoNotTouch] || ![string match *_ASAP7_75t_L $master]} {
         return ""
     }
     set cell [get_cells [string map {\\ \\\\} [$inst getName]]]
