@@ -133,7 +133,7 @@ delay on top of the chip's own latency to the block's pins. Every crossing
 between the two clocks is inside the block, so the chip needs no constraint
 between them for this block's sake.
 
-.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check)
+.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check, run release-1.1)
    :header-rows: 1
 
    * - clock
@@ -158,39 +158,106 @@ The spread is the largest distance of a port register from the mean, against
 Hold at the chip
 ----------------
 
-At the fast corner the block's worst hold slack is +9.4 ps, on a scan shift
-step, and the worst from an input is +9.8 ps (``rf_req_tag[8]``), with the
-minimum input delay of 0 at the port registers' mean clock arrival. The worst
-output hold slack is +41.1 ps (``rf_rsp_data[158]``). Hold is repaired with the
-kit's HB delay cells as well as buffers, so 9,098 hold-repair cells sit on the
-block's short paths, 1,153 of them on port paths. Flat timing at a parent has read hold
-inside a block 4 to 6 ps worse than the block alone, and the block keeps a
-15 ps hold margin in its own repair for that. The chip should still time the
-block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
-block's instance path, rather than rely on the models alone, and must keep
-the minimum input delay of 0 at every input.
+At the fast corner the block's worst hold slack is +0.8 ps, inside the block
+at the write data of bank 1's low mask-data SRAM (``wd_in[103]``, from the
+write buffer), and the next two ends of that SRAM have +4.5 and +4.8 ps (run
+record-1.2b). The repair's last pass keeps 30 ps of setup slack, and these
+inputs share their cells with the fill paths into the SRAM, so it left them
+below its 15 ps margin. Flat timing at a parent has read hold inside a block 4
+to 6 ps worse than the block alone, so a flat run of the chip can show these
+three ends failing by a few ps; they are the first place to look, and the fix
+is a delay cell on the write buffer's side of the multiplexer. Among the ten
+worst hold paths the worst from an input is +12.3 ps (``scan_in[15]``) and
++13.5 ps from a functional one (``l2_rsp_data[71]``), with the minimum input
+delay of 0 at the port registers' mean clock arrival. Hold is repaired with
+the kit's HB delay cells as well as buffers, so 7,831 hold-repair cells sit on
+the block's short paths. The chip should time the block flat at least once,
+with ``mslsu.v`` and ``mslsu.spef`` read under the block's instance path,
+rather than rely on the models alone, and must keep the minimum input delay of 0 at every input.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's M9 straps, 1.0 um wide, over the whole
-core height (y = 2.15 to 269.77 um). ``VDD`` has 17 straps, centred at
-x = 7.68 um and every 10.8 um up to 180.48 um. ``VSS`` has 16 straps centred
-5.4 um to the west of each ``VDD`` strap from x = 13.08 um up to 175.08 um,
-and a short one at x = 5.48 um over the tag macros. Below them the grid has
-0.1 um M8 straps of each net every 10.8 um, the cells' M1 and M2 rails, and
-via stacks down to the rails and to the macros' M4 power pins. Signals use M1
-to M7 only, so the chip can route M8 and M9 over the block between the
-straps.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.0 um wide, and every strap
+is a pin. West of x = 123.86 um (the east edge of the mask-data banks) the
+pattern is that of release 1.1: ``VDD`` straps every 10.8 um from x = 7.68 um
+to 115.68 um, ``VSS`` straps 5.4 um east of each from 13.08 um to 121.08 um,
+and a short ``VSS`` strap at x = 5.48 um (y = 98.24 to 145.84 um) over the tag
+macros. East of it the pitch is halved: ``VDD`` every 5.4 um from 127.816 um to
+176.416 um and ``VSS`` every 5.4 um from 130.516 um to 179.116 um, so that the
+two nets alternate every 2.7 um there. The x figures are strap middles. ``VDD``
+straps run over y = 2.151 to 269.770 um and ``VSS`` straps over y = 2.120 to
+269.739 um, so ``VDD`` has 21 pins and ``VSS`` 22. Below them the grid has
+0.1 um M8 straps of each net every 10.8 um, 0.3 um M8 straps over the register
+files' power pins, the cells' M1 and M2 rails, and via stacks down to the rails
+and to the macros' M4 power pins. Signals use M1 to M7 only, so the chip can
+route M8 and M9 over the block between the straps.
 
-The block's own static IR drop, with each rail fed ideally at its M9 straps
-and the estimated macro power of the specification, is 2.50% (17.5 mV) on ``VDD`` and
-2.28% (16.0 mV) on ``VSS`` at the typical corner (0.7 V). The specification's 3% is
-the limit of the whole rail, and the drop of the chip's grid down to the
-block's straps adds to the block's own. That leaves the chip's grid
-0.50% (3.5 mV) on ``VDD`` and 0.72% (5.0 mV) on ``VSS`` at this block, which the chip's
-bump and strap plan over the block must meet, or the block's grid must be
-made denser.
+The block's own static IR drop, with each rail fed ideally at its M9 pins and
+the estimated macro power of the specification, is 1.16% (8.1 mV) on ``VDD``
+and 1.11% (7.8 mV) on ``VSS`` at the typical corner (0.7 V), against 2.50% and
+2.28% in release 1.1 (runs record-1.2 and release-1.1). The specification's 3%
+is the limit of the whole rail, and the drop of the chip's grid down to the
+block's pins adds to the block's own. The block keeps to at most 1.5%, so the
+chip's bumps, package and grid down to these pins have 1.84% (12.9 mV) of
+``VDD`` and 1.89% (13.2 mV) of ``VSS`` at this block. The worst ``VDD`` drop
+is at the store-queue register files and the worst ``VSS`` drop at clock
+buffers where rows end beside the store-queue column (``doc/ir_map.png``).
+
+The current is far from even over the pins. Each rail carries 138.7 mA in
+all; the straps over the register-file columns take the most:
+
+.. list-table:: Current into the M9 pins, largest first (run record-1.2, ``scripts/ir_pin_currents.py``)
+   :header-rows: 1
+
+   * - ``VDD`` pin (x, um)
+     - mA
+     - ``VSS`` pin (x, um)
+     - mA
+   * - 149.42
+     - 27.9
+     - 141.32
+     - 28.4
+   * - 138.62
+     - 26.1
+     - 152.12
+     - 26.5
+   * - 115.68
+     - 16.0
+     - 77.88
+     - 16.2
+   * - 18.48
+     - 11.8
+     - 146.72
+     - 9.8
+   * - 144.02
+     - 10.3
+     - 110.28
+     - 8.3
+   * - 83.28
+     - 9.0
+     - 135.92
+     - 8.1
+   * - 154.82
+     - 8.4
+     - 121.08
+     - 8.0
+   * - 72.48
+     - 7.6
+     - 13.08
+     - 6.7
+   * - 94.08
+     - 3.5
+     - 23.88
+     - 6.4
+   * - the other 12
+     - 2.2 or less each
+     - the other 13
+     - 3.3 or less each
+
+A chip strap that lands on the two ``VDD`` and two ``VSS`` pins over the
+register-file columns (x = 138 to 153 um) carries close to 40% of each rail's
+current, so the chip's own drop is worst there.
 
 .. list-table:: Power at the typical corner on the testbench's workload (sign-off power check, estimates)
    :header-rows: 1
@@ -198,29 +265,35 @@ made denser.
    * - part
      - release 1.0 (mW)
      - release 1.1 (mW)
+     - release 1.2 (mW)
    * - SRAM macros
+     - 79.5
      - 79.5
      - 79.5
    * - clock tree and clock gates
      - 5.4
      - 5.4
+     - 5.4
    * - registers
+     - 10.0
      - 10.0
      - 10.0
    * - other logic, with the hold-repair cells
      - 2.6 (0.35)
      - 2.4 (0.19)
+     - 2.2 (0.13)
    * - block
      - 97.4
      - 97.3
+     - 97.1
 
-The logic's share without the macros is 18.0 mW in release 1.0 and 17.8 mW in
-release 1.1. The macro figure is the macros' Liberty power (52.5 mW) and the
-27 mW that the specification gives them for IR analysis. The hold-repair
-cells' share, in parentheses, is taken from the power check's table of
-instances. They drew 0.35 mW in release 1.0, so the 5,018 fewer cells of
-release 1.1 saved 0.16 mW. The SRAM clocks that moved up the tree left the
-macros' power as it was.
+The logic's share without the macros is 18.0 mW in release 1.0, 17.8 mW in
+release 1.1 and 17.6 mW in release 1.2 (run record-1.2). The macro figure is
+the macros' Liberty power (52.5 mW) and the 27 mW that the specification gives
+them for IR analysis. The hold-repair cells' share, in parentheses, is taken
+from the power check's table of instances. The grid of release 1.2 changes no
+cell's power; its placement came out with 1,267 fewer hold-repair cells, and
+the setup ECO's SLVT cells add leakage that the typical corner hardly shows.
 
 Reset and link rules
 --------------------

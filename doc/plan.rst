@@ -813,18 +813,31 @@ Power
 -----
 
 Signals route on M1 to M7. The grid is the cells' M1 and M2 rails and straps
-on M8 (horizontal) and M9 (vertical), joined by via stacks. The macros' M4
-power pins are reached by stacks from the straps over them. The block's power
-pins are the M9 straps.
+on M8 (horizontal) and M9 (vertical), joined by via stacks through M3 to M7.
+The block's power pins are the M9 straps, 1.0 um wide, one of each net every
+10.8 um, and every 5.4 um east of the mask-data banks, where the rows end at
+the register-file columns and are fed from one side only. The SRAMs' M4 power
+pins take stacks where the M9 straps cross them. Each register file's pins are
+covered by 0.3 um M8 straps, fed by the M9 straps that cross them, with a stack
+in the middle of every pin. M8 also has 0.1 um straps of each net every 10.8 um,
+tied to M9 only.
 
 For IR analysis each 256x128 macro draws 3 mW and each 64-bit macro 1.5 mW:
-4 x 3 + 10 x 1.5 = 27 mW. With about 40 mW of logic the block draws about
-67 mW, near 100 mA per rail. The specification allows 3% static drop per
-rail, 21 mV at the typical 0.7 V, so the grid from the M9 pins to any cell
-must stay below about 0.2 ohm. This 3% is the block's own share, measured
-from its M9 pins. The drop of the chip's grid above them adds to it and is
-budgeted at chip level. The east region is the densest, so its M9 straps are
-no more than about 28 um apart.
+4 x 3 + 10 x 1.5 = 27 mW, on top of what their Liberty views give. The
+specification allows 3% static drop per rail, 21 mV at the typical 0.7 V, and
+the chip's grid above the block's M9 pins adds its own drop to the block's.
+The block takes at most half of it, 1.5% (10.5 mV) measured from its M9 pins,
+and leaves the other half to the chip.
+
+The drop is local, not spread over the grid. A register file draws about 8.9 mA
+through 18 pins a net, 0.49 mA a pin, and the drop analysis takes that current
+at the middle of each pin, so each pin's path from M9 counts: a stack's single
+V5 cut (the platform's via rule allows one) is 11.8 ohm, and 3 um of the 0.096 um
+M4 pin another 15 ohm. Hence the stack in the middle of each pin. A row that
+ends at a macro is fed from one side only, and its M1 and M2 rails, 0.018 um
+each, are 28 ohm/um together, so the last strap of each net must lie within a
+few microns of the row's end. Hence the denser straps east of the banks, where
+the clock buffers of the register-file columns sit at such ends.
 
 Verification
 ------------

@@ -24,6 +24,14 @@ hold-1, attempt 5            2026-12-21 (trial)      detailed route     +21.4 (b
 hold-1, attempt 11           2026-12-21 (trial)      final              +31.6 (both)    0 (both)        +8.2        0         0          -          120,242
 record-1.1                   2026-12-21 e538170      sign-off (part)    +39.5 (both)    0 (both)        +9.4        0         0          19,125 um2 120,242
 release-1.1                  2026-12-21 1678aa0      SIGNOFF PASS       +39.5 (both)    0 (both)        +9.4        0         0          19,125 um2 120,242
+grid-1, attempt 1a to 1c     2026-12-21 (trial)      global route       -               -               -           stopped   not routed -          -
+grid-1, attempt 2            2026-12-21 (trial)      final              +30.1 (both)    0 (both)        +9.3        0         0          -          121,408
+grid-1, attempt 3            2026-12-21 (trial)      final              +17.6 (both)    0 (both)        +5.6        0         0          -          120,015
+grid-1, attempt 4            2026-12-21 (trial)      final              -13.1 (both)    -76.4 (both)    +10.5       0         0          -          118,954
+grid-1, attempt 5            2026-12-21 (trial)      final              -10.6 (both)    -36.9 (both)    0.0         0         0          -          119,272
+grid-1, attempt 5, ECO       2026-12-21 (trial)      sign-off slack     +55.5 / +24.7   0 (both)        +0.8        0         0          -          119,272
+record-1.2                   2026-12-21 9378dfc      sign-off (part)    +24.7 (both)    0 (both)        +0.8        0         0          19,010 um2 119,272
+record-1.2b                  2026-12-21 7af77a7      sign-off (part)    +40.4 (both)    0 (both)        +0.8        0         0          19,010 um2 119,272
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -59,6 +67,11 @@ The hold-1 rows are trial builds of the hold-repair recovery, timed by the route
 and fast corner (``runs/hold-1.rst``); attempt 11 is the adopted flow, which the later rows rebuilt byte for byte.
 The record-1.1 row is a sign-off run of the checks whose figures moved, with ``--record``, and the release-1.1 row
 the release run of the same layout, with ``make handoff`` after it (``runs/release-1.1.rst``).
+
+The grid-1 rows are trial builds of the power-grid attempts of release 1.2, timed by the router's own extraction
+(``runs/grid-1.rst``); the ECO row is sign-off's slack check on attempt 5 after the first version of the setup
+ECO, at the slow corner of func for setup and the fast corner for hold. The record-1.2 rows are the record runs
+of release 1.2 before and after the ECO took in the delay cells (``runs/release-1.2.rst``).
 
 ``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4 and rewrote
 it in run record-1.1, and a later whole run holds its main figures to it.
