@@ -95,8 +95,10 @@ and clk_fabric together; sign-off has read 8 ps more setup on release 1.1).
    path as attempt 4 (``wd_in[96]``, now through an HB3 and an HB2 put in by the tree's hold repair, 106 ps).
    Adopted with the setup ECO below.
 
-The two fill paths of attempts 4 and 5 had come out at about +30 ps at global route, where the last setup repair
-ran. ``flow/eco_setup.tcl``, in the final step on the routed and filled database, extracts the wires, and gives
+In attempts 4 and 5 the router took its global-route setup repair back, since timed in full it ended worse
+than it began, as in attempts 3, 8 and 10 of ``runs/hold-1.rst``. Attempt 5 went into detailed routing at
+-59.8 ps on 280 ends of the mask-data fill paths and came out at -10.6 ps. The repair's SLVT cells went with it,
+which is why the routed share of SLVT cells is 2.5% (2.8% after the ECO) against 10.7% in release 1.1. ``flow/eco_setup.tcl``, in the final step on the routed and filled database, extracts the wires, and gives
 every LVT cell on a path under 30 ps its SLVT twin, which has the same footprint and pins, so no wire moves. It
 takes a swap back where the cell then carries a hold path under 10 ps, or under its own hold slack before the
 swap where that was less. On attempt 5 (``6_eco_setup.rpt``)::

@@ -46,3 +46,20 @@ figure                  release 1.1  release 1.2  cause
 ======================= ============ ============ =================================================================
 
 The other figures are unchanged.
+
+Project checks and the pending list
+-----------------------------------
+
+``make check-hold-repair`` runs ``scripts/hold_repair_count.py`` with ``--pending signoff/pending``. A count
+above its bound whose key has a row in that file is printed as open and passes; without the row it fails. Both,
+on release 1.1's routed netlist (9,098 cells against 5,000), with the file as committed and with a copy that
+lacks the ``hold_repair_cells`` row::
+
+    $ python3 scripts/hold_repair_count.py 6_final.v --max 5000 --pending signoff/pending
+    hold_repair_count: OPEN, 9098 hold-repair cells, above 5000; listed in signoff/pending: 9,098 hold-repair ...
+    exit 0
+    $ python3 scripts/hold_repair_count.py 6_final.v --max 5000 --pending pending_without_row
+    hold_repair_count: FAIL, 9098 hold-repair cells, above 5000
+    exit 1
+
+A missing pending file stops the script with an error, which also fails.
