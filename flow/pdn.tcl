@@ -132,7 +132,8 @@ add_pdn_connect -grid straps -layers {M8 M9}
 # file). M8 straps over the pins carry the current from the M9 straps to a stack in the middle of every pin. The
 # SRAMs keep the stacks where the straps cross: they have 110 and 29 pins a net and far less drop, and stacks in
 # their middles blocked the routes across the mask-data banks at global route. The platform's via rule gives a
-# stack one V5 cut (11.8 ohm), so the other cut layers take up to 12 columns.
+# stack one V5 cut (11.8 ohm), so the other cut layers take more columns, but at most eight: the stack's M7 pad
+# is then 0.59 um wide, and the rule deck allows M7 no wider than 0.64 um (twelve columns, 0.91 um, broke it).
 set macro_m8_width 0.3
 set master [[ord::get_db] findMaster fakeregfile_64x64]
 set rows {}
@@ -155,7 +156,7 @@ add_pdn_stripe -grid register_files -layer M8 -width $macro_m8_width -pitch $row
     -spacing [expr {$row_pitch / 2 - $macro_m8_width}] -offset $first \
     -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
 add_pdn_connect -grid register_files -layers {M8 M9}
-add_pdn_connect -grid register_files -layers {M4 M8} -cut_pitch {0.08 0.08} -max_columns 12
+add_pdn_connect -grid register_files -layers {M4 M8} -cut_pitch {0.08 0.08} -max_columns 8
 
 # SRAMs
 define_pdn_grid -name macros -macro -default -voltage_domains CORE
