@@ -97,12 +97,15 @@ signoff: final doc/layout.png check-vt check-memory-map check-final reset-x
 # M9 pin, and the map beside the layout picture
 IR_DIR = build/signoff/full/ir
 MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+# Each rail's drop from the M9 pins is held to half of the specification's 3%, the block's share of the rail
+IR_MAX_PERCENT = 1.5
 .PHONY: ir-report
 ir-report:
 	mkdir -p build/ir
 	for net in VDD VSS; do \
 	  python3 scripts/ir_breakdown.py --current $(IR_DIR)/$$net.current.csv --voltage $(IR_DIR)/$$net.voltage.csv \
-	    --def build/final/mslsu.def $(MACRO_LEFS) --net $$net --supply 0.7 --out build/ir/$$net.txt > /dev/null || exit 1; \
+	    --def build/final/mslsu.def $(MACRO_LEFS) --net $$net --supply 0.7 --out build/ir/$$net.txt \
+	    --max-percent $(IR_MAX_PERCENT) --pending signoff/pending > /dev/null || exit 1; \
 	  python3 scripts/ir_pin_currents.py --current $(IR_DIR)/$$net.current.csv --def build/final/mslsu.def \
 	    --net $$net > build/ir/$$net.pins.txt || exit 1; \
 	done

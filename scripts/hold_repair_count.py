@@ -7,6 +7,7 @@ import re
 import sys
 
 from netlist import _text
+from pending import pending_row
 
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
@@ -141,16 +142,6 @@ def main():
         print(f"hold_repair_count: FAIL, {total} hold-repair cells, above {args.max}")
         return 1
     return 0
-
-
-def pending_row(path, key):
-    # A row is a key, then its figure and cause; lines starting with '#' are comments
-    with open(path) as pending:
-        for line in pending:
-            fields = line.split(None, 1)
-            if fields and not fields[0].startswith("#") and fields[0] == key:
-                return fields[1].strip() if len(fields) > 1 else ""
-    return None
 
 
 if __name__ == "__main__":

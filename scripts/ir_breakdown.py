@@ -11,6 +11,8 @@ import time
 
 import numpy as np
 
+from pending import pending_row
+
 # Sign-off resistance settings for ASAP7: ohm per square on metal, ohm per cut on vias
 SHEET_OHMS = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463, "M6": 0.38, "M7": 0.401, "M8": 0.401,
               "M9": 0.401}
@@ -953,6 +955,9 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply voltage, V")
     parser.add_argument("--top", type=int, default=10, help="worst instances to list")
     parser.add_argument("--out", help="also write the report here")
+    parser.add_argument("--max-percent", type=float, help="largest drop allowed, in % of the supply")
+    parser.add_argument("--pending", help="open-items file whose row under --key lets a miss stand as open")
+    parser.add_argument("--key", help="key of this figure's row in --pending (default ir_drop_ and the net)")
     args = parser.parse_args()
     try:
         return run(args)
@@ -1116,6 +1121,19 @@ def run(args):
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(report)
+
+    # Bound on the sign-off's worst drop
+    if args.max_percent is not None:
+        percent = 100 * signoff[worst_signoff] / args.supply
+        verdict = f"{args.net} drop {percent:.2f} % of the supply at {voltages[worst_signoff][0]}"
+        key = args.key or f"ir_drop_{args.net.lower()}"
+        if percent <= args.max_percent:
+            print(f"ir_breakdown: PASS, {verdict}, at most {args.max_percent:.2f} %", file=sys.stderr)
+        elif args.pending and pending_row(args.pending, key) is not None:
+            print(f"ir_breakdown: OPEN, {verdict}, above {args.max_percent:.2f} %; listed in {args.pending}: "
+                  f"{pending_row(args.pending, key)}", file=sys.stderr)
+        else:
+            failures.append(f"FAIL, {verdict}, above {args.max_percent:.2f} %")
     for failure in failures:
         print(f"ir_breakdown: {failure}", file=sys.stderr)
     return 1 if failures else 0
