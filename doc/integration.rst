@@ -7,7 +7,7 @@ its 14 SRAM macros inside, two asynchronous clocks (``clk_core`` and
 ports is specified in the MSLSU interface document, and the floorplan,
 clocking and budgets in the MSLSU design specification. These notes give the
 views that go to the chip and what the chip must provide and keep. Figures
-come from run release-1.1 (commit 1678aa0) unless another run is named.
+come from run release-1.2 (commit ad910b5) unless another run is named.
 
 Hand-off views
 --------------
@@ -97,23 +97,24 @@ interface and of the scan ports. A difference over 1% or 0.5 ps fails
    * - SS
      - 0.00
      - 0.00
-     - +0.27 (``l1_rsp_ready``, 603.4)
-     - -0.50 (``rf_rsp_valid``, 378.0)
+     - +0.08 (``rf_rsp_tag[9]``, 590.4)
+     - -0.43 (``scan_out[15]``, 330.2)
    * - TT
      - 0.00
      - 0.00
-     - -0.06 (``l2_req_data[52]``, 348.2)
-     - -0.24 (``l1_req_data[209]``, 281.0)
+     - +0.15 (``rf_rsp_tag[9]``, 432.1)
+     - -0.29 (``l1_req_data[153]``, 285.9)
    * - FF
      - 0.00
      - 0.00
-     - +0.19 (``l2_req_data[52]``, 275.9)
-     - -0.13 (``scan_out[14]``, 192.1)
+     - +0.06 (``rf_rsp_tag[9]``, 343.0)
+     - -0.18 (``scan_out[15]``, 197.2)
 
-Over every port and both edges the largest difference is 0.74 ps (SS,
-``l1_req_addr[40]``, 0.16%). Before the hand-off script scaled the delay
-arcs, the models' clock-to-output was 13 to 29 ps short of the block's
-latest and 10 to 20 ps over its earliest (run record "Abstract 1").
+Over every port and both edges the largest difference is 0.71 ps (SS, the
+earliest clock to output of ``l1_req_addr[230]`` and ``scan_out[3]``). Before
+the hand-off script scaled the delay arcs, the models' clock-to-output was 13
+to 29 ps short of the block's latest and 10 to 20 ps over its earliest (run
+record "Abstract 1").
 
 Clocks
 ------
@@ -133,7 +134,7 @@ delay on top of the chip's own latency to the block's pins. Every crossing
 between the two clocks is inside the block, so the chip needs no constraint
 between them for this block's sake.
 
-.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check, run release-1.1)
+.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check, run release-1.2)
    :header-rows: 1
 
    * - clock
@@ -143,14 +144,14 @@ between them for this block's sake.
      - FF mean / spread (ps)
    * - ``clk_core``
      - 1,800
-     - 327.2 / 17.7
-     - 245.1 / 13.7
-     - 198.7 / 11.4
+     - 327.3 / 21.9
+     - 246.8 / 18.0
+     - 201.6 / 16.3
    * - ``clk_fabric``
      - 567
-     - 257.9 / 10.9
-     - 197.4 / 10.1
-     - 163.0 / 9.8
+     - 257.8 / 10.4
+     - 197.5 / 9.7
+     - 163.4 / 9.5
 
 The spread is the largest distance of a port register from the mean, against
 5% of the period allowed (58.8 and 50.0 ps).
@@ -158,22 +159,18 @@ The spread is the largest distance of a port register from the mean, against
 Hold at the chip
 ----------------
 
-At the fast corner the block's worst hold slack is +0.8 ps, inside the block
-at the write data of bank 1's low mask-data SRAM (``wd_in[103]``, from the
-write buffer), and the next two ends of that SRAM have +4.5 and +4.8 ps (run
-record-1.2b). The repair's last pass keeps 30 ps of setup slack, and these
-inputs share their cells with the fill paths into the SRAM, so it left them
-below its 15 ps margin. Flat timing at a parent has read hold inside a block 4
-to 6 ps worse than the block alone, so a flat run of the chip can show these
-three ends failing by a few ps; they are the first place to look, and the fix
-is a delay cell on the write buffer's side of the multiplexer. Among the ten
-worst hold paths the worst from an input is +12.3 ps (``scan_in[15]``) and
-+13.5 ps from a functional one (``l2_rsp_data[71]``), with the minimum input
-delay of 0 at the port registers' mean clock arrival. Hold is repaired with
-the kit's HB delay cells as well as buffers, so 7,831 hold-repair cells sit on
-the block's short paths. The chip should time the block flat at least once,
-with ``mslsu.v`` and ``mslsu.spef`` read under the block's instance path,
-rather than rely on the models alone, and must keep the minimum input delay of 0 at every input.
+At the fast corner the block's worst hold slack is +11.4 ps, from the input
+``l2_rsp_data[87]`` to its register in the fabric side of the L2 link, then
++11.8 ps and +12.4 ps from ``scan_in[15]`` and ``scan_in[14]``, with the
+minimum input delay of 0 at the port registers' mean clock arrival. Inside the
+block the worst is +12.5 ps, into the L1 request port's output register (run
+release-1.2). Flat timing at a parent has read hold inside a block 4 to 6 ps
+worse than the block alone, which these figures leave room for. Hold is
+repaired with the kit's HB delay cells as well as buffers, so 9,847
+hold-repair cells sit on the block's short paths. The chip should time the
+block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
+block's instance path, rather than rely on the models alone, and must keep the
+minimum input delay of 0 at every input.
 
 Power
 -----
@@ -194,20 +191,22 @@ and to the macros' M4 power pins. Signals use M1 to M7 only, so the chip can
 route M8 and M9 over the block between the straps.
 
 The block's own static IR drop, with each rail fed ideally at its M9 pins and
-the estimated macro power of the specification, is 1.16% (8.1 mV) on ``VDD``
-and 1.11% (7.8 mV) on ``VSS`` at the typical corner (0.7 V), against 2.50% and
-2.28% in release 1.1 (runs record-1.2 and release-1.1). The specification's 3%
+the estimated macro power of the specification, is 1.74% (12.2 mV) on ``VDD``
+and 1.16% (8.1 mV) on ``VSS`` at the typical corner (0.7 V), against 2.50% and
+2.28% in release 1.1 (runs release-1.2 and release-1.1). The specification's 3%
 is the limit of the whole rail, and the drop of the chip's grid down to the
-block's pins adds to the block's own. The block keeps to at most 1.5%, so the
-chip's bumps, package and grid down to these pins have 1.84% (12.9 mV) of
-``VDD`` and 1.89% (13.2 mV) of ``VSS`` at this block. The worst ``VDD`` drop
-is at the store-queue register files and the worst ``VSS`` drop at clock
-buffers where rows end beside the store-queue column (``doc/ir_map.png``).
+block's pins adds to the block's own. The block aims at 1.5% and meets it on
+``VSS`` only, so the chip's bumps, package and grid down to these pins have
+1.26% (8.8 mV) of ``VDD`` and 1.84% (12.9 mV) of ``VSS`` at this block. The
+worst ``VDD`` drop is at two clock buffers at the west end of a row in the
+mask-data bank channel, near (88.8, 87.2) um, and the worst ``VSS`` drop at the
+reorder-buffer register files (``doc/ir_map.png``). Elsewhere ``VDD`` keeps
+to 1.24%, at the store-queue register files.
 
-The current is far from even over the pins. Each rail carries 138.7 mA in
+The current is far from even over the pins. Each rail carries 139.4 mA in
 all; the straps over the register-file columns take the most:
 
-.. list-table:: Current into the M9 pins, largest first (run record-1.2, ``scripts/ir_pin_currents.py``)
+.. list-table:: Current into the M9 pins, largest first (run release-1.2, ``scripts/ir_pin_currents.py``)
    :header-rows: 1
 
    * - ``VDD`` pin (x, um)
@@ -215,13 +214,13 @@ all; the straps over the register-file columns take the most:
      - ``VSS`` pin (x, um)
      - mA
    * - 149.42
-     - 27.9
+     - 26.6
      - 141.32
-     - 28.4
+     - 27.4
    * - 138.62
-     - 26.1
+     - 24.9
      - 152.12
-     - 26.5
+     - 26.4
    * - 115.68
      - 16.0
      - 77.88
@@ -229,34 +228,34 @@ all; the straps over the register-file columns take the most:
    * - 18.48
      - 11.8
      - 146.72
-     - 9.8
+     - 9.9
    * - 144.02
-     - 10.3
+     - 11.5
+     - 135.92
+     - 9.1
+   * - 154.82
+     - 9.6
      - 110.28
      - 8.3
    * - 83.28
      - 9.0
-     - 135.92
-     - 8.1
-   * - 154.82
-     - 8.4
      - 121.08
-     - 8.0
+     - 8.1
    * - 72.48
-     - 7.6
+     - 7.7
      - 13.08
      - 6.7
    * - 94.08
-     - 3.5
+     - 3.8
      - 23.88
      - 6.4
    * - the other 12
-     - 2.2 or less each
+     - 2.3 or less each
      - the other 13
-     - 3.3 or less each
+     - 3.4 or less each
 
 A chip strap that lands on the two ``VDD`` and two ``VSS`` pins over the
-register-file columns (x = 138 to 153 um) carries close to 40% of each rail's
+register-file columns (x = 138 to 153 um) carries 37 to 39% of each rail's
 current, so the chip's own drop is worst there.
 
 .. list-table:: Power at the typical corner on the testbench's workload (sign-off power check, estimates)
@@ -273,7 +272,7 @@ current, so the chip's own drop is worst there.
    * - clock tree and clock gates
      - 5.4
      - 5.4
-     - 5.4
+     - 5.6
    * - registers
      - 10.0
      - 10.0
@@ -281,19 +280,20 @@ current, so the chip's own drop is worst there.
    * - other logic, with the hold-repair cells
      - 2.6 (0.35)
      - 2.4 (0.19)
-     - 2.2 (0.13)
+     - 2.4 (0.22)
    * - block
      - 97.4
      - 97.3
-     - 97.1
+     - 97.5
 
 The logic's share without the macros is 18.0 mW in release 1.0, 17.8 mW in
-release 1.1 and 17.6 mW in release 1.2 (run record-1.2). The macro figure is
+release 1.1 and 18.1 mW in release 1.2 (run release-1.2). The macro figure is
 the macros' Liberty power (52.5 mW) and the 27 mW that the specification gives
 them for IR analysis. The hold-repair cells' share, in parentheses, is taken
 from the power check's table of instances. The grid of release 1.2 changes no
-cell's power; its placement came out with 1,267 fewer hold-repair cells, and
-the setup ECO's SLVT cells add leakage that the typical corner hardly shows.
+cell's power, but its placement came out with 749 more hold-repair cells than
+release 1.1 and kept the router's setup repair, so 11.2% of the cells are SLVT,
+which take 0.86 mW.
 
 Reset and link rules
 --------------------

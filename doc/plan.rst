@@ -819,7 +819,8 @@ The block's power pins are the M9 straps, 1.0 um wide, one of each net every
 the register-file columns and are fed from one side only. The SRAMs' M4 power
 pins take stacks where the M9 straps cross them. Each register file's pins are
 covered by 0.3 um M8 straps, fed by the M9 straps that cross them, with a stack
-in the middle of every pin. M8 also has 0.1 um straps of each net every 10.8 um,
+in the middle of every pin. Those stacks take at most eight cut columns, since
+the rule deck allows M7 no wider than 0.64 um. M8 also has 0.1 um straps of each net every 10.8 um,
 tied to M9 only.
 
 For IR analysis each 256x128 macro draws 3 mW and each 64-bit macro 1.5 mW:
@@ -837,7 +838,10 @@ M4 pin another 15 ohm. Hence the stack in the middle of each pin. A row that
 ends at a macro is fed from one side only, and its M1 and M2 rails, 0.018 um
 each, are 28 ohm/um together, so the last strap of each net must lie within a
 few microns of the row's end. Hence the denser straps east of the banks, where
-the clock buffers of the register-file columns sit at such ends.
+the clock buffers of the register-file columns sit at such ends. West of them
+the 10.8 um pitch still leaves four row ends, beside the tag and bank macros,
+with one net's last strap 6.1 to 7.3 um away. Release 1.2 put two large clock
+buffers at one of them and reads 1.74% on VDD there, which is open.
 
 Verification
 ------------

@@ -146,7 +146,130 @@ release 1.1       2.50%        2.28%        3,350        3,020        +31.6     
 4                 1.31%        1.12%        4,153        3,898        -13.1        +10.5        8,497
 5                 1.16%        1.11%        3,569        3,226        -10.6        0.0          7,831
 5 with ECO        1.16%        1.11%        3,569        3,226        +30.8        0.0          7,831
+6 with ECO        1.74%        1.16%        3,481        3,159        +30.3        +13.1        9,847
 ================= ============ ============ ============ ============ ============ ============ ============
 
-Not judged in these attempts: DRC, LVS, antennas and the clock checks, which the record and release runs cover;
-the IR figures of the ECO row are those before the swaps, since the swaps change the cells' power only.
+Not judged in attempts 1 to 5: DRC, LVS, antennas and the clock checks, which were left to the record and
+release runs; the IR figures of the ECO row are those before the swaps, since the swaps change the cells' power
+only. Leaving DRC to the release run cost a release run, as attempt 6 below shows.
+
+Attempt 6: stacks within the M7 width rule
+-------------------------------------------
+
+The first release run of attempt 5 failed sign-off's drc check on one rule that stock blocks do not break
+(``runs/release-1.2.rst``)::
+
+    FAIL  drc          3 of 4 items passed, 2419 s
+            fail rule/M7.W.2: 24 of 'Max. horizontal width of M7 : 640nm' at (140.12, 64.37) in mslsu,
+            (140.12, 65.14) in mslsu, (140.12, 65.90) in mslsu and 21 more; stock blocks have none
+
+The markers are the M7 pads of the register files' M4-to-M8 stacks. Twelve cut columns at 0.08 um make a pad 0.912
+um wide, and M7 may be at most 0.64 um wide. The M5 pads are as wide, but M5.W.2 is a rule that the platform's own
+grids break. Attempt 6 limits those stacks to eight columns (0.592 um, ``flow/pdn.tcl``) and changes nothing else.
+A one-off query of the routed database, not kept, found no M7 shape of the grid wider than 0.592 um (0.912
+before), and sign-off's drc check passed on it alone and in run record-1.2c.
+
+The narrower pads free a little of M5 and M7 (+0.2% and +0.1% of tracks against attempt 5), which was enough
+to move the placement, so the whole layout changed. Global route ended at 3,481 tracks over the adjusted
+capacity on 2,619 gcell edges, none short of tracks, with the tightest area at (108.3, 119.7) to (110.6, 122.0)
+um at 109%. By layer, from ``5_1_grt.log``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M2              941797        184970           19.64%             2 /  0 / 95
+    M3             1434497        514255           35.85%             0 /  2 / 12
+    M4             1081209        385091           35.62%             2 /  0 / 166
+    M5             1258065        479456           38.11%             0 /  1 / 21
+    M6              845642        371465           43.93%             2 /  0 / 3159
+    M7              856877        357528           41.72%             0 /  2 / 28
+
+The watched area of release 1.1, (127.7, 102.6) to (130.0, 104.9) um, has one gcell edge over capacity (none
+in attempt 5), and that of attempt 5, (125.4, 100.3) to (127.7, 102.6) um, six (five). Detailed routing ended
+with no violation and 1,329,677 um of wire. The router's global-route setup repair stood this time, so 11.2% of
+the routed cells are SLVT (2.8% in attempt 5), and the setup ECO had one cell to swap::
+
+    before: setup 29.5 ps, hold 13.1 ps
+    round 1: 1 cells to SLVT, 0 taken back for hold; setup 30.3 ps, hold 13.1 ps
+    after: 1 cells to SLVT, 0 taken back; setup 30.3 ps, hold 13.1 ps
+
+Sign-off (run record-1.2c) gives setup +41.3 ps and hold +11.4 ps, both better than attempt 5's +40.4 and
++0.8 ps, but the layout costs more elsewhere. The global-route hold pass put 2,699 cells on 891 ends, so the
+routed netlist has 9,847 hold-repair cells (4,216 at SRAM inputs, 2,409 on scan steps, 489 at ports, 2,733
+other) and 120,761 cells. The workload power is 97.55 mW, of which the SLVT cells take 0.86 mW against 0.28 mW
+in attempt 5.
+
+The drop is 1.74% (12.19 mV) on VDD and 1.16% (8.13 mV) on VSS. VSS is limited by the reorder-buffer register
+files, 68% in the single V5 cut as before. The VDD register files read 8.65 mV (1.24%), 0.5 mV more than with
+twelve columns. The VDD figure is set by logic instead (``make ir-report``)::
+
+    VDD worst: clkbuf_sram13565 (88.78, 87.21), 12.19 mV (1.74%): M1 4.23 over 8.2 um, M2 4.01 over 4.8 um,
+               V1 3.30, V5 0.17, the rest 0.48
+    next: hold27345 12.16, clkbuf_2_2__f_clk_core 11.78 mV
+
+The placement put two BUFx12 clock buffers, the SRAM clock buffer ``clkbuf_sram13565`` and the tree's
+``clkbuf_2_2__f_clk_core``, at the west end of a row in the mask-data bank channel, which starts at x = 87.97 um
+beside bank 1's low macro. The nearest VDD stack on that row is at the M9 strap at x = 94.08 um, 6.1 um away,
+and the macro cuts the row off on the other side, so both buffers draw through the 0.018 um rails alone. The
+same kind of one-sided end is found at four row ends of the west pattern, where the 10.8 um pitch leaves one
+net's nearest strap more than 6 um from the macro edge:
+
+=================================== ======== =======================
+row end (x, um)                     net      nearest stack of it
+=================================== ======== =======================
+27.70, east of the tag macros       VSS      34.68 (7.0 um)
+69.01, west of bank 1's low macro   VDD      61.68 (7.3 um)
+87.97, east of bank 1's low macro   VDD      94.08 (6.1 um)
+106.06, west of bank 1's high macro VSS      99.48 (6.6 um)
+=================================== ======== =======================
+
+Attempt 5 had no large cell at any of them, so its worst logic drop was 4.9 mV. Which layout puts a clock buffer
+there depends on the placement, so the fix belongs in the grid: a strap of the missing net beside each of these
+edges, which takes the stacks of one strap from the M3 to M7 tracks of the bank channel, where attempt 3
+showed that the fill paths are sensitive to them. It was tried only after the release commit, as attempt 7 below.
+Attempt 6 was released with its VDD drop, its hold-repair cells and its power open in ``signoff/pending``.
+
+Attempt 7, a trial after the release commit: straps at the row ends
+--------------------------------------------------------------------
+
+While the release run of attempt 6 ran, a clone of the release commit tried that fix, judged as the attempts
+above at global route and with sign-off's power and ir checks alone (``--only power,ir``). After the strap list,
+``flow/pdn.tcl`` finds the row ends by query and adds a strap of each net whose nearest strap is over 6 um from
+an end (the trial's step, not in the release)::
+
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set left [expr {double([$box xMin]) / $dbu}]
+        set right [expr {double([$box xMax]) / $dbu}]
+        if {$left > $core_x + 1} {lappend row_ends [list [format %.3f $left] 1]}
+        if {$right < $core_right - 1} {lappend row_ends [list [format %.3f $right] -1]}
+    }
+    foreach end [lsort -unique $row_ends] {
+        lassign $end end_x inward
+        foreach net {VDD VSS} {
+            # nearest strap of the net on the rows' side of the end; skip the net if within 6 um
+            # first middle from 0.4 um inside the end, in 0.09 um steps, at least 2.2 um from every strap
+        }
+    }
+
+The first version kept 1.5 um between strap middles (0.5 um of M9 between the straps), and pdngen left all five
+new straps out without a message; at 2.2 um it built them. The five straps are VSS at 102.60, 31.52 and 5.43 um
+(the last over the short VSS strap that the grid has over the tag macros, now full length) and VDD at 64.83 and
+90.89 um, so VDD has 23 pins and VSS 24. The placement moved again. Global route ended at 3,343 tracks over the adjusted capacity on 2,532
+edges (M6 3,007), none short, tightest (125.4, 103.7) to (127.7, 106.0) um at 108%, with 2 gcell edges over in
+the watched area of release 1.1; resources M3 -0.5%, M4 -0.6%, M5 -0.9%, M6 -1.0% and M7 -0.8% against attempt
+6. Detailed routing ended with no violation; the setup ECO swapped 57 cells and ended at +30.7 ps with hold +9.5
+ps at the router's timing. The routed netlist has 8,169 hold-repair cells and 119,064 cells, 11.6% SLVT.
+
+Sign-off's ir check gave 1.45% (10.13 mV) on VDD and 1.16% (8.13 mV) on VSS, and its power check 97.29 mW. The
+worst VDD is now the SRAM clock buffer ``clkbuf_sram13566`` at (156.49, 106.11) um, at the row end east of the
+reorder-buffer column (155.95 um), whose nearest VDD strap is 4.3 um away (M1 4.13, M2 3.96, V1 1.20 mV), so
+the 6 um threshold leaves it close to the bound. A second run of sign-off's parasitics, slack and drc checks
+alone passed them all, with setup +32.1 ps at the slow corner in func (into ``wd_in[49]`` of bank 1's high
+macro) and hold +10.3 ps at the fast corner. The trial met every bound of release 1.2 at these checks; the
+other checks, the record run and a release run were not made on it, and it is not part of release 1.2.
+
+================= ============ ============ ============ ============ ============ ============ ============
+attempt           VDD drop     VSS drop     GRT over     M6 over      setup (ps)   hold (ps)    hold cells
+================= ============ ============ ============ ============ ============ ============ ============
+6 with ECO        1.74%        1.16%        3,481        3,159        +30.3        +13.1        9,847
+7 with ECO        1.45%        1.16%        3,343        3,007        +30.7        +9.5         8,169
+================= ============ ============ ============ ============ ============ ============ ============

@@ -32,6 +32,10 @@ grid-1, attempt 5            2026-12-21 (trial)      final              -10.6 (b
 grid-1, attempt 5, ECO       2026-12-21 (trial)      sign-off slack     +55.5 / +24.7   0 (both)        +0.8        0         0          -          119,272
 record-1.2                   2026-12-21 9378dfc      sign-off (part)    +24.7 (both)    0 (both)        +0.8        0         0          19,010 um2 119,272
 record-1.2b                  2026-12-21 7af77a7      sign-off (part)    +40.4 (both)    0 (both)        +0.8        0         0          19,010 um2 119,272
+release-1.2, first run       2026-12-21 b1e831f      sign-off, drc FAIL +40.4 (both)    0 (both)        +0.8        0         24         19,010 um2 119,272
+grid-1, attempt 6            2026-12-21 (trial)      final              +30.3 (both)    0 (both)        +13.1       0         0          -          120,761
+record-1.2c                  2026-12-21 a8ef133      sign-off (part)    +41.3 (both)    0 (both)        +11.4       0         0          19,210 um2 120,761
+release-1.2                  2026-12-21 ad910b5      SIGNOFF PASS       +41.3 (both)    0 (both)        +11.4       0         0          19,210 um2 120,761
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -71,7 +75,13 @@ the release run of the same layout, with ``make handoff`` after it (``runs/relea
 The grid-1 rows are trial builds of the power-grid attempts of release 1.2, timed by the router's own extraction
 (``runs/grid-1.rst``); the ECO row is sign-off's slack check on attempt 5 after the first version of the setup
 ECO, at the slow corner of func for setup and the fast corner for hold. The record-1.2 rows are the record runs
-of release 1.2 before and after the ECO took in the delay cells (``runs/release-1.2.rst``).
+of release 1.2 before and after the ECO took in the delay cells, the first release run of that layout stopped
+after its drc check failed (its DRC count is the rule deck's markers of the failing rule, where the other rows
+count the router's violations), record-1.2c is the record run of attempt 6, which fixed it, and release-1.2 the release run of that layout,
+with ``make handoff`` after it (``runs/release-1.2.rst``).
+The overflow column counts the gcell edges short of tracks when global routing ends; the tracks over the
+adjusted capacity on edges that still have free tracks are in each run's record.
 
 ``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4 and rewrote
-it in run record-1.1, and a later whole run holds its main figures to it.
+it in runs record-1.1, record-1.2, record-1.2b and record-1.2c, and a later whole run holds its main figures
+to it.
