@@ -1127,11 +1127,12 @@ def run(args):
         percent = 100 * signoff[worst_signoff] / args.supply
         verdict = f"{args.net} drop {percent:.2f} % of the supply at {voltages[worst_signoff][0]}"
         key = args.key or f"ir_drop_{args.net.lower()}"
+        row = pending_row(args.pending, key) if args.pending and percent > args.max_percent else None
         if percent <= args.max_percent:
             print(f"ir_breakdown: PASS, {verdict}, at most {args.max_percent:.2f} %", file=sys.stderr)
-        elif args.pending and pending_row(args.pending, key) is not None:
-            print(f"ir_breakdown: OPEN, {verdict}, above {args.max_percent:.2f} %; listed in {args.pending}: "
-                  f"{pending_row(args.pending, key)}", file=sys.stderr)
+        elif row is not None:
+            print(f"ir_breakdown: OPEN, {verdict}, above {args.max_percent:.2f} %; listed in {args.pending}: {row}",
+                  file=sys.stderr)
         else:
             failures.append(f"FAIL, {verdict}, above {args.max_percent:.2f} %")
     for failure in failures:
