@@ -24,11 +24,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM macros have a typical view only, so they carry twice the derate of the cells. Their setup
-# and hold checks are only lengthened, because a shorter check would help.
+# and hold checks are only lengthened, because a shorter check would help. A hold check is taken on the early
+# side, so its factor is the early one.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_check $typical_only
+set_timing_derate -early 1.10 -cell_check $typical_only
 
 # Ports on clk_core
 # Chains 0 to 13 are clocked by clk_core and chains 14 and 15 by clk_fabric.
