@@ -331,10 +331,9 @@ specification and the MSLSU interface document.
        to the first L2 request without saying which request or when it is
        offered, and after a fabric reset an idle link has none to send.
      - low
-     - The interface names the request and the moment it is offered, with
-       the testbench's figures: 27.4 to 28.4 ns after ``rst_core_n`` rises
-       and 17.7 to 20.7 ns after ``rst_fabric_n`` rises. The old core
-       figure was 9 to 10 ns short.
+     - The interface names the request and the moment it is offered, and
+       gives the delays (section "Resets", paragraph "The crossing FIFOs at a
+       reset"). The old core figure was 9 to 10 ns short.
      - Testbench runs ``core_reset`` (17 core resets on an idle link, 16 of
        them spread over the phases of ``clk_fabric``) and ``fabric_reset``,
        which print the delay from each release to the first L2 request.

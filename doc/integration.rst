@@ -59,6 +59,14 @@ What the views leave out:
   drop are therefore estimates.
 - The models cover mode ``func``. Scan shift is timed from ``mslsu.v``,
   ``mslsu.spef`` and ``scan_shift.sdc``.
+- A gate-level simulation of ``mslsu.v`` must give the phase registers of
+  the L2 link's reset handshake and their synchronizers
+  (``u_l2_link.u_core_handshake.phase``, ``u_l2_link.u_fabric_handshake.phase``
+  and the ``u_phase_sync`` flops of both) a start value, any phase, because
+  they have no reset. Started unknown, the phase goes round through the two
+  synchronizers and every control output stays unknown after both resets are
+  released. The RTL takes an unknown phase as stopped, and in silicon any
+  start value passes through clearing before the link runs.
 - The models are written from the functional constraints without their
   ``set_driving_cell`` line, because a model counts the port's driving cell
   into every arc and the chip drives the pins with its own cells. They keep
@@ -190,14 +198,16 @@ files' power pins, the cells' M1 and M2 rails, and via stacks down to the rails
 and to the macros' M4 power pins. Signals use M1 to M7 only, so the chip can
 route M8 and M9 over the block between the straps.
 
-The block's own static IR drop, with each rail fed ideally at its M9 pins and
-the estimated macro power of the specification, is 1.74% (12.2 mV) on ``VDD``
-and 1.16% (8.1 mV) on ``VSS`` at the typical corner (0.7 V), against 2.50% and
-2.28% in release 1.1 (runs release-1.2 and release-1.1). The specification's 3%
-is the limit of the whole rail, and the drop of the chip's grid down to the
-block's pins adds to the block's own. The block aims at 1.5% and meets it on
-``VSS`` only, so the chip's bumps, package and grid down to these pins have
-1.26% (8.8 mV) of ``VDD`` and 1.84% (12.9 mV) of ``VSS`` at this block. The
+The block's own static IR drop, with each rail fed ideally at its M9 pins, is
+computed from the typical corner's power (0.7 V) on the testbench's workload
+and the estimated macro power of the specification. It is 12.2 mV on ``VDD``
+and 8.1 mV on ``VSS`` (run release-1.2), against 17.5 and 16.0 mV in release
+1.1. The specification's 3% is the limit of the whole rail at its slow
+corner's 0.63 V, 18.9 mV, and the drop of the chip's grid down to the block's
+pins adds to the block's own. Against 0.63 V the block's drop is 1.93% on
+``VDD`` and 1.29% on ``VSS``, so the chip's bumps, package and grid down to
+these pins have 6.7 mV of ``VDD`` and 10.8 mV of ``VSS`` at this block. The
+block aims at 10.5 mV (1.5% of 0.7 V) and meets it on ``VSS`` only. The
 worst ``VDD`` drop is at two clock buffers at the west end of a row in the
 mask-data bank channel, near (88.8, 87.2) um, and the worst ``VSS`` drop at the
 reorder-buffer register files (``doc/ir_map.png``). Elsewhere ``VDD`` keeps
@@ -326,8 +336,8 @@ Reset and link rules
      - They force the resets released and the clock gates open.
 
 After ``rst_core_n`` falls, the fabric side may still send up to two L2
-requests in the next three ``clk_fabric`` cycles, and it drops the responses
-of every transaction from before the reset. After either reset the link's
+requests at the first three rising edges of ``clk_fabric``, and it drops the
+responses of every transaction from before the reset. After either reset the link's
 handshake stops both sides, clears the crossing FIFOs and releases them, so
 the first L2 request after a release waits for it. The interface document
 gives the delays (section "Resets").
@@ -375,3 +385,17 @@ and ``scan_chains.txt`` gives the order.
 ``test_mode`` holds every synchronized reset released, and ``scan_en`` opens
 every clock gate. The scan shift simulation of the routed netlist shifts a
 pattern through all 16 chains (``make scan-shift``).
+
+``scan_en`` is held constant in both modes, so neither set of constraints
+times its buffer tree, which drives the scan enable of every scan flop and the
+test enable of every clock gate. At the slow corner the tree takes up to
+1.26 ns from the pin. When the tester switches ``scan_en`` between shift and
+capture, the next rising edge of ``clk_core`` must come at least 1.16 ns
+after the switch and the next rising edge of ``clk_fabric`` at least 1.14 ns
+after it, and the switch must come at least 0.34 ns after the last rising
+edge of ``clk_core`` (0.21 ns at the fast corner). The figures are at the
+block's clock pins and include the constraints' uncertainty and on-chip
+variation. They leave no room within one 1176 ps cycle, so ``scan_en``
+switches while the clocks run at the scan shift period or are stopped. They
+come from a timing report of the released layout with ``scan_en`` free and an
+input delay of 0 on both clocks (run record-1.3).

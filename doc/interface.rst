@@ -185,7 +185,7 @@ Register-file response (west edge, clk_core)
    * - ``rf_rsp_lane_mask``
      - 8
      - out
-     - lane mask of the request answered
+     - lane mask of the request answered, as sent (for a flush too)
    * - ``rf_rsp_data``
      - 8 x 32
      - out
@@ -333,18 +333,19 @@ descriptor's clear texel.
 whatever the lane's mask bit, in the format of its own descriptor, and lays
 it over the lane's 32-bit texel. Bits of channels that were never sent are 0,
 a channel sent twice keeps its later value, and a beat of a channel that the
-format does not have changes nothing. Lanes, lane mask, coordinates, layer
-and samples are taken from the last beat. Software must not send a beat of
-another operation between the beats of a store, because the unit would merge
-across it. The unit writes whole texels only. It returns one response beat
+format does not have changes nothing. The descriptor, tag, lanes, lane mask,
+coordinates, layer and samples are taken from the last beat. Software must
+not send a beat of another operation between the beats of a store, because
+the unit would merge across it. The unit writes whole texels only. It returns one response beat
 (op 1, channel 0, last 1, data 0) once the L1 has acknowledged every write of
 the request, or at once when no lane remains after the drops.
 
 **Config.** One beat. Each active lane writes its ``rf_req_data`` to word
 ``rf_req_channel * 8 + lane`` of descriptor ``rf_req_desc``. The beat waits
-until every earlier request has returned its last response beat, then the
-words are written and every later beat uses them. It returns one response
-beat (op 2, last 1, data 0).
+until every earlier request has had its L1 responses and has been read out of
+the reorder buffer (its response beats may still wait for ``rf_rsp_ready``),
+then the words are written and every later beat uses them. It returns one
+response beat (op 2, last 1, data 0).
 
 **Flush.** One beat. Every dirty mask line in the cache is written back to the
 L2 and every line is invalidated. The response beat (op 3, last 1, data 0)
@@ -373,7 +374,7 @@ words and bits are ignored on write.
      - ``samples_log2``: 1, 2, 4 or 8 samples
    * - 0
      - [9:8]
-     - ``fragments_log2``: 1, 2, 4 or 8 fragments, never above the samples
+     - ``fragments_log2``: 1, 2, 4 or 8 fragments
    * - 1
      - [15:0], [31:16]
      - width, height in pixels
@@ -399,8 +400,7 @@ words and bits are ignored on write.
      - [31:0]
      - clear texel, packed in the surface's format
 
-Software must keep the fragment count at or below the sample count and the
-two base addresses group aligned (128 bytes).
+Software must keep the two base addresses group aligned (128 bytes).
 
 Formats
 -------
@@ -461,7 +461,8 @@ Codes 6 and 7 behave as 5. Each lane converts one channel per beat:
        negative value that is not a NaN, -0 and -infinity included, gives
        0; every NaN, negative ones included, gives all exponent bits and the
        mantissa MSB; FP32 subnormals give 0; round to nearest even;
-       overflow gives infinity
+       overflow gives infinity; FP11 and FP10 subnormal results are
+       produced
      - exact
    * - R32
      - bit copy
@@ -474,9 +475,10 @@ mantissa at the top of the FP32 fraction, so 0x7E00 gives 0x7FC00000.
 Addressing
 ----------
 
-All arithmetic is modulo the field widths, and tile indices and line
-addresses are modulo 2^35. A lane is dropped when its mask bit is 0, ``x >= width``,
-``y >= height``, ``layer >= layers`` or ``sample >= 1 << samples_log2``.
+Products and sums are exact, and the tile index, the mask line and the
+bracketed sum of the texel word are taken modulo 2^35. A lane is dropped when
+its mask bit is 0, ``x >= width``, ``y >= height``, ``layer >= layers`` or
+``sample >= 1 << samples_log2``.
 Dropped store lanes write nothing and dropped load lanes return 0.
 
 A tile is 4 x 2 pixels of one layer, and tiles are stored in groups of 2 x 2
@@ -490,14 +492,14 @@ tiles::
 
 The texel word address is 38 bits wide. For example, on a surface with
 ``groups_per_row`` 10, the pixel (13, 6) of layer 0 lies in group
-``1 * 10 + 1 = 11``, tile ``11 * 4 + 1 * 2 + 1 = 47`` and pixel 6 of that
-tile.
+``1 * 10 + 1 = 11``, tile ``11 * 4 + 1 * 2 + 1 = 47`` and pixel
+``(6 & 1) * 4 + (13 & 3) = 1`` of that tile.
 
 The mask line holds 4-bit codes: the code of sample s of pixel p is at bits
 ``[p * 32 + s * 4 +: 4]``. Codes 0 to 7 name the fragment slot that holds
 the sample's texel. Codes 8 to 15 mean the sample has never been written and
-reads as the clear texel. The unit writes code 8 for such samples, and a
-code only ever moves from 8 or above to below 8. Fragment slot f of a tile
+reads as the clear texel. The unit never writes codes 8 to 15, and a code
+only ever moves from 8 or above to below 8. Fragment slot f of a tile
 lives in fragment plane f, which is tiled like the mask.
 
 A beat whose lanes fall in more than one tile (different ``x >> 2``,
@@ -630,8 +632,10 @@ Loads after stores
   stored texel even before the store's response has been returned.
 
 Config in mid-traffic
-  A config beat waits until every earlier request has returned its last
-  response beat. Later beats wait behind it and then use the new words.
+  A config beat waits until every earlier request has had its L1 responses
+  and has been read out of the reorder buffer (its response beats may still
+  wait for ``rf_rsp_ready``), then its words are written. Later beats wait
+  behind it and then use the new words.
   Writing a descriptor that earlier requests still use therefore never
   changes their results.
 
@@ -687,10 +691,10 @@ reset: it keeps counting the L2 transactions that are still outstanding and
 drops their responses, with ``l2_rsp_ready`` working as usual. A request
 already offered on ``l2_req`` stays until the L2 takes it and is counted as
 well, and a write-back that reaches the L2 this way still changes its line.
-The fabric side learns of the core reset through a synchronizer, so in the
-three ``clk_fabric`` cycles after ``rst_core_n`` falls it may still take up to
-two requests from the crossing FIFO, one every two cycles, and send them. Such
-a request is counted and handled like the one in the port register. Later requests in the FIFO never
+The fabric side learns of the core reset through a synchronizer, so at the
+first three rising edges of ``clk_fabric`` after ``rst_core_n`` falls it may
+still take up to two requests from the crossing FIFO, one every two cycles,
+and send them. Such a request is counted and handled like the one in the port register. Later requests in the FIFO never
 reach the L2. The first L2 request after the release waits until that count
 is zero, so no response from before the reset can reach the cache, and L2 ids
 start again from 0. A fabric reset
@@ -713,7 +717,12 @@ their original order, before any new one. Hits go on during a fabric reset,
 and a miss or a flush waits until its transactions are answered. The L2 keeps
 its data over the reset. The L2 may see a transaction twice: a resent fill is
 answered as any fill, and a resent write-back may be performed twice, which is
-harmless because every later transaction of that line is resent after it.
+harmless because every later transaction of that line is resent after it. A
+transaction that the L2 has already answered is resent only when its response
+was taken at one of the last two rising edges of ``clk_fabric`` before
+``rst_fabric_n`` falls, and then only in silicon, where the crossing's delay
+and a synchronizer can each add a cycle. In RTL simulation every response
+taken before the fall reaches the core side.
 
 **The crossing FIFOs at a reset.** Both sides of the L2 link first stop
 pushing and popping, then clear their FIFO pointers and words, and run again
@@ -724,20 +733,25 @@ delays the first L2 request after a release. After a core reset the
 descriptors are zero, so the earliest request is a fill for a load that
 follows the two config beats of its descriptor, the first of them taken in
 the first cycle of ``rf_req_ready``. On an idle link that fill is offered
-27.4 to 28.4 ns after ``rst_core_n`` rises. After a fabric reset the first
-request is the resend of a waiting transaction, offered 17.7 to 20.7 ns after
-``rst_fabric_n`` rises with the L2 ready from the first cycle. Both ranges
-are from RTL simulation over the phases of the other clock, and each
-synchronizer can add a cycle in silicon. Each reset pin must stay
+26.7 to 27.7 ns after the first rising edge of ``clk_core`` that follows the
+rise of ``rst_core_n``. After a fabric reset the first request is the resend
+of a waiting transaction, offered 17 to 21 ns after the first rising edge of
+``clk_fabric`` that follows the rise of ``rst_fabric_n``, with the L2 ready
+from the first cycle, for any set of one to four waiting transactions. The
+core side's sender passes each answered entry in a core cycle of its own, so
+a lone waiting transaction that is the newest of the four ids leaves latest.
+Both ranges are from RTL simulation over the phases of the other clock, and
+each synchronizer can add a cycle in silicon. Each reset pin must stay
 asserted for at least 8 cycles of ``clk_core``, the slower clock (9.4 ns), so
 that the other domain sees it.
 
-**First cycle after a reset.** ``rf_req_ready`` and ``l1_rsp_ready`` rise at
-the earliest on the third rising edge of ``clk_core`` after ``rst_core_n``
-rises: two edges for the synchronizer and one for the ready register.
-``l2_rsp_ready`` rises the same way on ``clk_fabric`` after
-``rst_fabric_n``. A beat offered in the first cycle in which ready is high is
-accepted and processed like any other.
+**First cycle after a reset.** ``rf_req_ready`` and ``l1_rsp_ready`` rise on
+the third rising edge of ``clk_core`` after ``rst_core_n`` rises (a
+synchronizer can add one edge in silicon): two edges for the synchronizer
+and one for the ready register. ``l2_rsp_ready`` rises the same way on the
+third rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises, also after
+a fabric reset alone. A beat offered in the first cycle in which ready is high
+is accepted and processed like any other.
 
 **L1 integration rule.** The L1 must be in the core clock and reset domain,
 and it must drop every outstanding request of this unit when ``rst_core_n``
@@ -784,6 +798,10 @@ rising edge at which ``rf_req`` transfers a beat.
        transfers
      - the response completes the oldest beat waiting for one, and
        ``rf_rsp_ready`` is high
+
+A figure of n cycles means that the output is first high with the beat at
+the nth rising edge of ``clk_core`` after the edge at which the input
+transferred.
 
 The bank of a mask line is ``line[1] ^ line[0]``. A beat behind a miss, a
 config or a flush waits as under backpressure. At one tile-beat a cycle the

@@ -372,7 +372,7 @@ pointers an edge before the other and send a stale word (review item C2).
   the fabric phase at released, the core side steps to running, sees the
   reset and stops again, and both clear in the next round.
 - The phase registers have no reset and may power up with any value, and the
-  next-phase logic takes an unknown value in simulation as stopped. Both
+  next-phase logic takes an unknown value in RTL simulation as stopped. Both
   resets are asserted at power-up, and neither side pushes or pops while it
   sees a reset, so the first round clears every FIFO pointer and word before
   the FIFOs are used. The link model starts from every pair of phases with
@@ -825,10 +825,11 @@ tied to M9 only.
 
 For IR analysis each 256x128 macro draws 3 mW and each 64-bit macro 1.5 mW:
 4 x 3 + 10 x 1.5 = 27 mW, on top of what their Liberty views give. The
-specification allows 3% static drop per rail, 21 mV at the typical 0.7 V, and
-the chip's grid above the block's M9 pins adds its own drop to the block's.
-The block takes at most half of it, 1.5% (10.5 mV) measured from its M9 pins,
-and leaves the other half to the chip.
+specification allows 3% static drop per rail at its slow corner's 0.63 V,
+18.9 mV, and the chip's grid above the block's M9 pins adds its own drop to
+the block's. The drop is computed from the typical corner's power (0.7 V) on
+the testbench's workload. The block holds its drop from its M9 pins to 1.5% of
+that 0.7 V, 10.5 mV (1.67% of 0.63 V), and leaves at least 8.4 mV to the chip.
 
 The drop is local, not spread over the grid. A register file draws about 8.9 mA
 through 18 pins a net, 0.49 mA a pin, and the drop analysis takes that current
@@ -856,10 +857,10 @@ per beat, including back-to-back stores to one pixel, and prints::
     FIGURE instruction_interval_cycles <mean completion interval in the steady state>
     FIGURE hit_latency_cycles <largest hit latency seen>
 
-Hit latency counts from the acceptance cycle at ``rf_req`` to the cycle in
-which ``l1_req_valid`` first carries that beat, over beats that qualify as in
-`Pipeline`_. Split beats are checked against their own rule. The locked goals
-are ``bench_max_hit_latency_cycles`` at most 8 and
+A hit latency of n cycles means that ``l1_req_valid`` is first high with the
+beat at the nth rising edge of ``clk_core`` after the edge at which ``rf_req``
+transferred it, over beats that qualify as in `Pipeline`_. Split beats are
+checked against their own rule. The locked goals are ``bench_max_hit_latency_cycles`` at most 8 and
 ``bench_instruction_interval_cycles * bench_lanes / 32`` at most 1.0.
 
 Protocol model checking
