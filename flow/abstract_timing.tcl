@@ -79,7 +79,8 @@ foreach port [get_ports -filter "direction == input" $ports] {
 
 # Outputs
 # Clock to output is the arrival at the pin less the launching edge, through the clock tree, at the pin's whole
-# load as the model's tables count it.
+# load as the model's tables count it. The model has no reconvergence credit, so the earliest or latest arrival
+# over every path to the pin is taken, not the path of the worst slack, whose credit can differ.
 foreach port [get_ports -filter "direction == output" $ports] {
     set name [get_full_name $port]
     with_output_to_variable net_report {report_net -digits 6 [get_nets -of_objects $port]}
@@ -91,7 +92,8 @@ foreach port [get_ports -filter "direction == output" $ports] {
         set figure [expr {$min_max eq "max" ? "output_max" : "output_min"}]
         foreach rise_fall {rise fall} {
             set worst [dict create]
-            foreach path_end [find_timing_paths -${rise_fall}_to $port -path_delay $min_max -group_path_count 10] {
+            foreach path_end [find_timing_paths -${rise_fall}_to $port -path_delay $min_max -group_path_count 50 \
+                    -endpoint_path_count 50 -unique_paths_to_endpoint] {
                 if {![$path_end is_output_delay] || [$path_end is_path_delay]} continue
                 if {[[$path_end target_clk_edge] transition] ne "^"} {
                     error "$name is timed against a falling clock edge, which the comparison does not cover"
