@@ -54,8 +54,8 @@ the views against each other (``scripts/check_abstract.py`` and
 
 What the views leave out:
 
-- The SRAMs have typical-corner views only, with a 10% derate in every
-  corner. Every path into or out of a macro, the block's power and its IR
+- The SRAMs have typical-corner views only, with a 10% derate of their
+  delays and of their setup and hold checks in every corner. Every path into or out of a macro, the block's power and its IR
   drop are therefore estimates.
 - The models cover mode ``func``. Scan shift is timed from ``mslsu.v``,
   ``mslsu.spef`` and ``scan_shift.sdc``.
@@ -105,21 +105,23 @@ interface and of the scan ports. A difference over 1% or 0.5 ps fails
    * - SS
      - 0.00
      - 0.00
-     - +0.08 (``rf_rsp_tag[9]``, 590.4)
-     - -0.43 (``scan_out[15]``, 330.2)
+     - -0.25 (``scan_out[0]``, 487.3)
+     - -0.32 (``l2_req_data[242]``, 333.3)
    * - TT
      - 0.00
      - 0.00
-     - +0.15 (``rf_rsp_tag[9]``, 432.1)
-     - -0.29 (``l1_req_data[153]``, 285.9)
+     - +0.08 (``l2_req_valid``, 351.4)
+     - -0.26 (``scan_out[15]``, 243.2)
    * - FF
      - 0.00
      - 0.00
-     - +0.06 (``rf_rsp_tag[9]``, 343.0)
-     - -0.18 (``scan_out[15]``, 197.2)
+     - +0.27 (``rf_rsp_tag[8]``, 336.1)
+     - -0.18 (``scan_out[15]``, 194.7)
 
-Over every port and both edges the largest difference is 0.71 ps (SS, the
-earliest clock to output of ``l1_req_addr[230]`` and ``scan_out[3]``). Before
+Over every port and both edges the largest difference is 0.76 ps (SS, the
+earliest clock to output of ``l1_req_addr[226]``, run release-1.3). The block's
+figure is the earliest or latest arrival over every path to the output, since
+the model carries no reconvergence credit. Before
 the hand-off script scaled the delay arcs, the models' clock-to-output was 13
 to 29 ps short of the block's latest and 10 to 20 ps over its earliest (run
 record "Abstract 1").
@@ -142,7 +144,7 @@ delay on top of the chip's own latency to the block's pins. Every crossing
 between the two clocks is inside the block, so the chip needs no constraint
 between them for this block's sake.
 
-.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check, run release-1.2)
+.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check, run release-1.3)
    :header-rows: 1
 
    * - clock
@@ -152,14 +154,14 @@ between them for this block's sake.
      - FF mean / spread (ps)
    * - ``clk_core``
      - 1,800
-     - 327.3 / 21.9
-     - 246.8 / 18.0
-     - 201.6 / 16.3
+     - 328.0 / 18.4
+     - 247.2 / 14.7
+     - 201.8 / 13.1
    * - ``clk_fabric``
      - 567
-     - 257.8 / 10.4
-     - 197.5 / 9.7
-     - 163.4 / 9.5
+     - 257.4 / 9.6
+     - 197.2 / 8.8
+     - 163.0 / 8.5
 
 The spread is the largest distance of a port register from the mean, against
 5% of the period allowed (58.8 and 50.0 ps).
@@ -167,18 +169,19 @@ The spread is the largest distance of a port register from the mean, against
 Hold at the chip
 ----------------
 
-At the fast corner the block's worst hold slack is +11.4 ps, from the input
-``l2_rsp_data[87]`` to its register in the fabric side of the L2 link, then
-+11.8 ps and +12.4 ps from ``scan_in[15]`` and ``scan_in[14]``, with the
+At the fast corner the block's worst hold slack is +2.0 ps, from the input
+``l1_rsp_id[5]`` to its register in the reorder buffer, then +3.9 ps and
++5.0 ps from ``l2_req_ready`` into the fabric side of the L2 link, with the
 minimum input delay of 0 at the port registers' mean clock arrival. Inside the
-block the worst is +12.5 ps, into the L1 request port's output register (run
-release-1.2). Flat timing at a parent has read hold inside a block 4 to 6 ps
-worse than the block alone, which these figures leave room for. Hold is
-repaired with the kit's HB delay cells as well as buffers, so 9,847
-hold-repair cells sit on the block's short paths. The chip should time the
-block flat at least once, with ``mslsu.v`` and ``mslsu.spef`` read under the
-block's instance path, rather than rely on the models alone, and must keep the
-minimum input delay of 0 at every input.
+block the worst is +3.5 ps, from the replay buffer into the L2 request FIFO,
+and the worst SRAM input is +7.7 ps with the 55 ps check (run release-1.3).
+Flat timing at a parent has read hold inside a block 4 to 6 ps worse than the
+block alone, which these figures do not leave room for. The chip must
+therefore time the block flat, with ``mslsu.v`` and ``mslsu.spef`` read under
+the block's instance path, rather than rely on the models alone, and must keep
+the minimum input delay of 0 at every input. Hold is repaired with the kit's
+HB delay cells as well as buffers, so 10,872 hold-repair cells sit on the
+block's short paths.
 
 Power
 -----
@@ -200,23 +203,23 @@ route M8 and M9 over the block between the straps.
 
 The block's own static IR drop, with each rail fed ideally at its M9 pins, is
 computed from the typical corner's power (0.7 V) on the testbench's workload
-and the estimated macro power of the specification. It is 12.2 mV on ``VDD``
-and 8.1 mV on ``VSS`` (run release-1.2), against 17.5 and 16.0 mV in release
-1.1. The specification's 3% is the limit of the whole rail at its slow
+and the estimated macro power of the specification. It is 14.4 mV on ``VDD``
+and 8.1 mV on ``VSS`` (run release-1.3), against 12.2 and 8.1 mV in release
+1.2. The specification's 3% is the limit of the whole rail at its slow
 corner's 0.63 V, 18.9 mV, and the drop of the chip's grid down to the block's
-pins adds to the block's own. Against 0.63 V the block's drop is 1.93% on
+pins adds to the block's own. Against 0.63 V the block's drop is 2.29% on
 ``VDD`` and 1.29% on ``VSS``, so the chip's bumps, package and grid down to
-these pins have 6.7 mV of ``VDD`` and 10.8 mV of ``VSS`` at this block. The
+these pins have 4.5 mV of ``VDD`` and 10.8 mV of ``VSS`` at this block. The
 block aims at 10.5 mV (1.5% of 0.7 V) and meets it on ``VSS`` only. The
 worst ``VDD`` drop is at two clock buffers at the west end of a row in the
-mask-data bank channel, near (88.8, 87.2) um, and the worst ``VSS`` drop at the
+mask-data bank channel, near (89.2, 87.2) um, and the worst ``VSS`` drop at the
 reorder-buffer register files (``doc/ir_map.png``). Elsewhere ``VDD`` keeps
-to 1.24%, at the store-queue register files.
+to 8.7 mV, at the store-queue register files.
 
 The current is far from even over the pins. Each rail carries 139.4 mA in
 all; the straps over the register-file columns take the most:
 
-.. list-table:: Current into the M9 pins, largest first (run release-1.2, ``scripts/ir_pin_currents.py``)
+.. list-table:: Current into the M9 pins, largest first (run release-1.3, ``scripts/ir_pin_currents.py``)
    :header-rows: 1
 
    * - ``VDD`` pin (x, um)
@@ -275,7 +278,9 @@ current, so the chip's own drop is worst there.
      - release 1.0 (mW)
      - release 1.1 (mW)
      - release 1.2 (mW)
+     - release 1.3 (mW)
    * - SRAM macros
+     - 79.5
      - 79.5
      - 79.5
      - 79.5
@@ -283,7 +288,9 @@ current, so the chip's own drop is worst there.
      - 5.4
      - 5.4
      - 5.6
+     - 5.6
    * - registers
+     - 10.0
      - 10.0
      - 10.0
      - 10.0
@@ -291,19 +298,21 @@ current, so the chip's own drop is worst there.
      - 2.6 (0.35)
      - 2.4 (0.19)
      - 2.4 (0.22)
+     - 2.5 (0.17)
    * - block
      - 97.4
      - 97.3
      - 97.5
+     - 97.6
 
 The logic's share without the macros is 18.0 mW in release 1.0, 17.8 mW in
-release 1.1 and 18.1 mW in release 1.2 (run release-1.2). The macro figure is
-the macros' Liberty power (52.5 mW) and the 27 mW that the specification gives
-them for IR analysis. The hold-repair cells' share, in parentheses, is taken
-from the power check's table of instances. The grid of release 1.2 changes no
-cell's power, but its placement came out with 749 more hold-repair cells than
-release 1.1 and kept the router's setup repair, so 11.2% of the cells are SLVT,
-which take 0.86 mW.
+release 1.1, 18.1 mW in release 1.2 and 18.1 mW in release 1.3 (run
+release-1.3). The macro figure is the macros' Liberty power (52.5 mW) and the
+27 mW that the specification gives them for IR analysis. The hold-repair
+cells' share, in parentheses, is taken from the power check's table of
+instances. Release 1.3 has 1,025 more hold-repair cells than release 1.2, for
+the longer SRAM hold checks, and 12.8% of its cells are SLVT, which take
+0.99 mW.
 
 Reset and link rules
 --------------------

@@ -800,10 +800,10 @@ checked at the fast corner, with 5% on-chip variation. Setup uncertainty is
        resets
      -
      - 1.0 ns, asserted at any time
-   * - macro clock to output and setup
+   * - macro clock to output, setup and hold
      -
-     - 218 and 50 ps in the typical view, 240 and 55 ps with the 10% derate
-       that a typical-only view needs
+     - 218, 50 and 50 ps in the typical view, 240, 55 and 55 ps with the 10%
+       derate that a typical-only view needs
 
 Port registers on each clock must arrive within 5% of the period of their
 mean (59 ps on ``clk_core``, 50 ps on ``clk_fabric``). SLVT is at most 28% of
@@ -841,8 +841,9 @@ each, are 28 ohm/um together, so the last strap of each net must lie within a
 few microns of the row's end. Hence the denser straps east of the banks, where
 the clock buffers of the register-file columns sit at such ends. West of them
 the 10.8 um pitch still leaves four row ends, beside the tag and bank macros,
-with one net's last strap 6.1 to 7.3 um away. Release 1.2 put two large clock
-buffers at one of them and reads 1.74% on VDD there, which is open.
+with one net's last strap 6.1 to 7.3 um away. Releases 1.2 and 1.3 put two
+large clock buffers at one of them and read 12.2 and 14.4 mV on VDD there,
+which is open.
 
 Verification
 ------------

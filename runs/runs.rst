@@ -36,6 +36,10 @@ release-1.2, first run       2026-12-21 b1e831f      sign-off, drc FAIL +40.4 (b
 grid-1, attempt 6            2026-12-21 (trial)      final              +30.3 (both)    0 (both)        +13.1       0         0          -          120,761
 record-1.2c                  2026-12-21 a8ef133      sign-off (part)    +41.3 (both)    0 (both)        +11.4       0         0          19,210 um2 120,761
 release-1.2                  2026-12-21 ad910b5      SIGNOFF PASS       +41.3 (both)    0 (both)        +11.4       0         0          19,210 um2 120,761
+slack-1.3, release 1.2       2026-12-22 1176daf      sign-off (part)    +41.3 (both)    0 (both)        +9.5        -         -          -          120,761
+record-1.3                   2026-12-22 c7afc29      sign-off (part)    +30.3 (both)    0 (both)        +2.0        0         0          19,327 um2 122,219
+release-1.3, first run       2026-12-22 ed2c8d3      hand-off FAIL      -               -               -           0         -          -          122,219
+release-1.3                  2026-12-22 89b3376      SIGNOFF PASS       +30.3 (both)    0 (both)        +2.0        0         0          19,327 um2 122,219
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -77,11 +81,15 @@ The grid-1 rows are trial builds of the power-grid attempts of release 1.2, time
 ECO, at the slow corner of func for setup and the fast corner for hold. The record-1.2 rows are the record runs
 of release 1.2 before and after the ECO took in the delay cells, the first release run of that layout stopped
 after its drc check failed (its DRC count is the rule deck's markers of the failing rule, where the other rows
-count the router's violations), record-1.2c is the record run of attempt 6, which fixed it, and release-1.2 the release run of that layout,
-with ``make handoff`` after it (``runs/release-1.2.rst``).
+count the router's violations), record-1.2c is the record run of attempt 6, which fixed it, and release-1.2 the
+release run of that layout, with ``make handoff`` after it (``runs/release-1.2.rst``).
+The slack-1.3 row is sign-off's slack check on release 1.2's layout, rebuilt byte for byte from commit 1176daf,
+with the constraints of commit c7afc29 copied in, whose SRAM hold checks are 55 ps. Record-1.3 is the record run of the layout that the flow
+builds with those constraints. The first release run of it was stopped after ``make handoff`` failed on the
+model comparison's own measure, and release-1.3 is the release run after that fix (``runs/release-1.3.rst``).
 The overflow column counts the gcell edges short of tracks when global routing ends; the tracks over the
 adjusted capacity on edges that still have free tracks are in each run's record.
 
 ``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4 and rewrote
-it in runs record-1.1, record-1.2, record-1.2b and record-1.2c, and a later whole run holds its main figures
+it in runs record-1.1, record-1.2, record-1.2b, record-1.2c and record-1.3, and a later whole run holds its main figures
 to it.
