@@ -840,10 +840,14 @@ ends at a macro is fed from one side only, and its M1 and M2 rails, 0.018 um
 each, are 28 ohm/um together, so the last strap of each net must lie within a
 few microns of the row's end. Hence the denser straps east of the banks, where
 the clock buffers of the register-file columns sit at such ends. West of them
-the 10.8 um pitch still leaves four row ends, beside the tag and bank macros,
-with one net's last strap 6.1 to 7.3 um away. Releases 1.2 and 1.3 put two
-large clock buffers at one of them and read 12.2 and 14.4 mV on VDD there,
-which is open.
+the 10.8 um pitch leaves five row ends, beside the tag and bank macros, where
+one net's last strap on the rows' side is 6.1 to 7.3 um away or missing, and
+releases 1.2 and 1.3 put two large clock buffers at one of them (12.2 and
+14.4 mV on VDD). So wherever a net's nearest strap on the rows' side of an end
+is over 6 um away, a strap of that net goes just inside the end: ``VSS`` at
+5.43, 31.52 and 102.60 um and ``VDD`` at 64.83 and 90.89 um. They keep 2.2 um
+from every other strap middle, because pdngen left out straps 1.5 um from
+another without a message.
 
 Verification
 ------------

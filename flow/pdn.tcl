@@ -98,6 +98,61 @@ for {set middle $east_first} {$middle + $strap_width / 2 < $core_right} {set mid
 }
 puts [format "pdn: %d M9 straps west of %.2f um and %d east of it" $west_count $east_x $count]
 
+# Row-end straps
+# A row that ends at a macro is fed from one side only, and its last cells hang on the M1 and M2 rails. Where a
+# net's nearest strap on the rows' side of such an end is over 6 um away, a strap of that net goes just inside
+# the end. It keeps 2.2 um from every other strap middle, because pdngen left out, without a message, straps
+# 1.5 um from another.
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    if {$left > $core_x + 1} {
+        lappend row_ends [list [format %.3f $left] 1]
+    }
+    if {$right < $core_right - 1} {
+        lappend row_ends [list [format %.3f $right] -1]
+    }
+}
+set end_straps 0
+foreach end [lsort -unique $row_ends] {
+    lassign $end end_x inward
+    foreach net {VDD VSS} {
+        set nearest 1e9
+        foreach {strap_net middle} $straps {
+            set distance [expr {($middle - $end_x) * $inward}]
+            if {$strap_net eq $net && $distance >= 0 && $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest <= 6.0} continue
+        set placed 0
+        for {set step 0.4} {$step <= 5.0 && !$placed} {set step [expr {$step + 0.09}]} {
+            set candidate [expr {$end_x + $inward * $step}]
+            set clear 1
+            foreach {strap_net middle} $straps {
+                if {abs($middle - $candidate) < 2.2} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend straps $net $candidate
+                incr end_straps
+                set placed 1
+                set away [expr {$nearest < 1e9 ? [format "%.2f um" $nearest] : "none"}]
+                puts [format "pdn: %s strap at %.2f um for the row end at %.2f um, nearest on that side %s" \
+                    $net $candidate $end_x $away]
+            }
+        }
+        if {!$placed} {
+            utl::warn FLW 921 [format "No room for a %s strap within 5 um of the row end at %.2f um." $net $end_x]
+        }
+    }
+}
+puts "pdn: $end_straps row-end straps"
+
 # One call a strap: with -number_of_straps 1 the pitch only has to exceed the core.
 proc add_m9_straps {grid straps width core_x} {
     foreach {net middle} $straps {
