@@ -105,21 +105,21 @@ interface and of the scan ports. A difference over 1% or 0.5 ps fails
    * - SS
      - 0.00
      - 0.00
-     - -0.25 (``scan_out[0]``, 487.3)
-     - -0.32 (``l2_req_data[242]``, 333.3)
+     - -0.23 (``scan_out[0]``, 470.8)
+     - -0.36 (``l1_req_data[187]``, 369.5)
    * - TT
      - 0.00
      - 0.00
-     - +0.08 (``l2_req_valid``, 351.4)
-     - -0.26 (``scan_out[15]``, 243.2)
+     - +0.38 (``l1_req_valid``, 495.6)
+     - -0.29 (``scan_out[15]``, 252.4)
    * - FF
      - 0.00
      - 0.00
-     - +0.27 (``rf_rsp_tag[8]``, 336.1)
-     - -0.18 (``scan_out[15]``, 194.7)
+     - +0.06 (``rf_req_ready``, 330.0)
+     - -0.20 (``l2_req_data[217]``, 204.9)
 
-Over every port and both edges the largest difference is 0.76 ps (SS, the
-earliest clock to output of ``l1_req_addr[226]``, run release-1.3). The block's
+Over every port and both edges the largest difference is 0.74 ps (SS, the
+earliest clock to output of ``l1_req_addr[266]``, run release-1.4). The block's
 figure is the earliest or latest arrival over every path to the output, since
 the model carries no reconvergence credit. Before
 the hand-off script scaled the delay arcs, the models' clock-to-output was 13
@@ -144,7 +144,7 @@ delay on top of the chip's own latency to the block's pins. Every crossing
 between the two clocks is inside the block, so the chip needs no constraint
 between them for this block's sake.
 
-.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check, run release-1.3)
+.. list-table:: Clock arrival at the port registers, extracted (sign-off clocks check, run release-1.4)
    :header-rows: 1
 
    * - clock
@@ -154,14 +154,14 @@ between them for this block's sake.
      - FF mean / spread (ps)
    * - ``clk_core``
      - 1,800
-     - 328.0 / 18.4
-     - 247.2 / 14.7
-     - 201.8 / 13.1
+     - 317.7 / 11.5
+     - 235.7 / 11.3
+     - 189.3 / 11.0
    * - ``clk_fabric``
      - 567
-     - 257.4 / 9.6
-     - 197.2 / 8.8
-     - 163.0 / 8.5
+     - 275.0 / 4.7
+     - 209.7 / 4.8
+     - 172.0 / 4.8
 
 The spread is the largest distance of a port register from the mean, against
 5% of the period allowed (58.8 and 50.0 ps).
@@ -169,19 +169,18 @@ The spread is the largest distance of a port register from the mean, against
 Hold at the chip
 ----------------
 
-At the fast corner the block's worst hold slack is +2.0 ps, from the input
-``l1_rsp_id[5]`` to its register in the reorder buffer, then +3.9 ps and
-+5.0 ps from ``l2_req_ready`` into the fabric side of the L2 link, with the
-minimum input delay of 0 at the port registers' mean clock arrival. Inside the
-block the worst is +3.5 ps, from the replay buffer into the L2 request FIFO,
-and the worst SRAM input is +7.7 ps with the 55 ps check (run release-1.3).
-Flat timing at a parent has read hold inside a block 4 to 6 ps worse than the
-block alone, which these figures do not leave room for. The chip must
-therefore time the block flat, with ``mslsu.v`` and ``mslsu.spef`` read under
-the block's instance path, rather than rely on the models alone, and must keep
-the minimum input delay of 0 at every input. Hold is repaired with the kit's
-HB delay cells as well as buffers, so 10,872 hold-repair cells sit on the
-block's short paths.
+At the fast corner the block's worst hold slack at a port is +11.8 ps, from
+``scan_in[15]`` into the fabric side of the L2 link, then +12.3 ps from
+``l2_rsp_id[0]`` and ``l2_rsp_data[3]``, with the minimum input delay of 0 at
+the port registers' mean clock arrival. Inside the block the worst is
++9.7 ps, into the L1 request port's register, and the worst SRAM input is
++11.9 ps with the 55 ps check (run release-1.4). Flat timing at a parent has
+read hold inside a block 4 to 6 ps worse than the block alone, which these
+figures leave room for. Hold is repaired with the kit's HB delay cells as well
+as buffers, so 8,832 hold-repair cells sit on the block's short paths. The
+chip should time the block flat at least once, with ``mslsu.v`` and
+``mslsu.spef`` read under the block's instance path, rather than rely on the
+models alone, and must keep the minimum input delay of 0 at every input.
 
 Power
 -----
@@ -189,13 +188,14 @@ Power
 ``VDD`` and ``VSS`` are the block's M9 straps, 1.0 um wide, and every strap
 is a pin. West of x = 123.86 um (the east edge of the mask-data banks) the
 pattern is that of release 1.1: ``VDD`` straps every 10.8 um from x = 7.68 um
-to 115.68 um, ``VSS`` straps 5.4 um east of each from 13.08 um to 121.08 um,
-and a short ``VSS`` strap at x = 5.48 um (y = 98.24 to 145.84 um) over the tag
-macros. East of it the pitch is halved: ``VDD`` every 5.4 um from 127.816 um to
-176.416 um and ``VSS`` every 5.4 um from 130.516 um to 179.116 um, so that the
-two nets alternate every 2.7 um there. The x figures are strap middles. ``VDD``
-straps run over y = 2.151 to 269.770 um and ``VSS`` straps over y = 2.120 to
-269.739 um, so ``VDD`` has 21 pins and ``VSS`` 22. Below them the grid has
+to 115.68 um and ``VSS`` straps 5.4 um east of each from 13.08 um to 121.08 um.
+Five more straps sit just inside the row ends that the tag and bank macros cut
+off: ``VSS`` at 5.43, 31.52 and 102.60 um and ``VDD`` at 64.83 and 90.89 um.
+East of x = 123.86 um the pitch is halved: ``VDD`` every 5.4 um from 127.816 um
+to 176.416 um and ``VSS`` every 5.4 um from 130.516 um to 179.116 um, so that
+the two nets alternate every 2.7 um there. The x figures are strap middles.
+``VDD`` straps run over y = 2.151 to 269.770 um and ``VSS`` straps over
+y = 2.120 to 269.739 um, so ``VDD`` has 23 pins and ``VSS`` 24. Below them the grid has
 0.1 um M8 straps of each net every 10.8 um, 0.3 um M8 straps over the register
 files' power pins, the cells' M1 and M2 rails, and via stacks down to the rails
 and to the macros' M4 power pins. Signals use M1 to M7 only, so the chip can
@@ -203,23 +203,24 @@ route M8 and M9 over the block between the straps.
 
 The block's own static IR drop, with each rail fed ideally at its M9 pins, is
 computed from the typical corner's power (0.7 V) on the testbench's workload
-and the estimated macro power of the specification. It is 14.4 mV on ``VDD``
-and 8.1 mV on ``VSS`` (run release-1.3), against 12.2 and 8.1 mV in release
-1.2. The specification's 3% is the limit of the whole rail at its slow
+and the estimated macro power of the specification. It is 8.65 mV on ``VDD``
+and 8.13 mV on ``VSS`` (run release-1.4), against 14.4 and 8.1 mV in release
+1.3. The specification's 3% is the limit of the whole rail at its slow
 corner's 0.63 V, 18.9 mV, and the drop of the chip's grid down to the block's
-pins adds to the block's own. Against 0.63 V the block's drop is 2.29% on
+pins adds to the block's own. Against 0.63 V the block's drop is 1.37% on
 ``VDD`` and 1.29% on ``VSS``, so the chip's bumps, package and grid down to
-these pins have 4.5 mV of ``VDD`` and 10.8 mV of ``VSS`` at this block. The
-block aims at 10.5 mV (1.5% of 0.7 V) and meets it on ``VSS`` only. The
-worst ``VDD`` drop is at two clock buffers at the west end of a row in the
-mask-data bank channel, near (89.2, 87.2) um, and the worst ``VSS`` drop at the
-reorder-buffer register files (``doc/ir_map.png``). Elsewhere ``VDD`` keeps
-to 8.7 mV, at the store-queue register files.
+these pins have 10.2 mV of ``VDD`` and 10.8 mV of ``VSS`` at this block. The
+block aims at 10.5 mV (1.5% of 0.7 V) on each rail and meets it. The worst
+drops of both rails are at the register files of the store queue (``VDD``) and
+the reorder buffer (``VSS``), in the single V5 cut of each pin's stack
+(``doc/ir_map.png``). The worst logic cell is a clock buffer at the east end
+of a row beside the reorder-buffer column, near (156.4, 106.7) um, at 6.85 mV
+on ``VDD``.
 
-The current is far from even over the pins. Each rail carries 139.4 mA in
+The current is far from even over the pins. Each rail carries 139.0 mA in
 all; the straps over the register-file columns take the most:
 
-.. list-table:: Current into the M9 pins, largest first (run release-1.3, ``scripts/ir_pin_currents.py``)
+.. list-table:: Current into the M9 pins, largest first (run release-1.4, ``scripts/ir_pin_currents.py``)
    :header-rows: 1
 
    * - ``VDD`` pin (x, um)
@@ -249,23 +250,23 @@ all; the straps over the register-file columns take the most:
    * - 154.82
      - 9.6
      - 110.28
-     - 8.3
+     - 8.2
    * - 83.28
-     - 9.0
+     - 8.9
      - 121.08
-     - 8.1
+     - 8.0
    * - 72.48
-     - 7.7
+     - 7.5
      - 13.08
-     - 6.7
+     - 6.2
    * - 94.08
-     - 3.8
+     - 2.1
      - 23.88
-     - 6.4
-   * - the other 12
-     - 2.3 or less each
-     - the other 13
-     - 3.4 or less each
+     - 6.1
+   * - the other 14
+     - 2.0 or less each
+     - the other 15
+     - 2.4 or less each
 
 A chip strap that lands on the two ``VDD`` and two ``VSS`` pins over the
 register-file columns (x = 138 to 153 um) carries 37 to 39% of each rail's
@@ -279,7 +280,9 @@ current, so the chip's own drop is worst there.
      - release 1.1 (mW)
      - release 1.2 (mW)
      - release 1.3 (mW)
+     - release 1.4 (mW)
    * - SRAM macros
+     - 79.5
      - 79.5
      - 79.5
      - 79.5
@@ -289,7 +292,9 @@ current, so the chip's own drop is worst there.
      - 5.4
      - 5.6
      - 5.6
+     - 5.4
    * - registers
+     - 10.0
      - 10.0
      - 10.0
      - 10.0
@@ -299,20 +304,21 @@ current, so the chip's own drop is worst there.
      - 2.4 (0.19)
      - 2.4 (0.22)
      - 2.5 (0.17)
+     - 2.4 (0.15)
    * - block
      - 97.4
      - 97.3
      - 97.5
      - 97.6
+     - 97.3
 
 The logic's share without the macros is 18.0 mW in release 1.0, 17.8 mW in
-release 1.1, 18.1 mW in release 1.2 and 18.1 mW in release 1.3 (run
-release-1.3). The macro figure is the macros' Liberty power (52.5 mW) and the
+release 1.1, 18.1 mW in releases 1.2 and 1.3 and 17.8 mW in release 1.4 (run
+release-1.4). The macro figure is the macros' Liberty power (52.5 mW) and the
 27 mW that the specification gives them for IR analysis. The hold-repair
 cells' share, in parentheses, is taken from the power check's table of
-instances. Release 1.3 has 1,025 more hold-repair cells than release 1.2, for
-the longer SRAM hold checks, and 12.8% of its cells are SLVT, which take
-0.99 mW.
+instances. Release 1.4 has 8,832 hold-repair cells and 11.7% SLVT cells,
+which take 0.83 mW.
 
 Reset and link rules
 --------------------
@@ -398,13 +404,13 @@ pattern through all 16 chains (``make scan-shift``).
 ``scan_en`` is held constant in both modes, so neither set of constraints
 times its buffer tree, which drives the scan enable of every scan flop and the
 test enable of every clock gate. At the slow corner the tree takes up to
-1.26 ns from the pin. When the tester switches ``scan_en`` between shift and
-capture, the next rising edge of ``clk_core`` must come at least 1.16 ns
-after the switch and the next rising edge of ``clk_fabric`` at least 1.14 ns
-after it, and the switch must come at least 0.34 ns after the last rising
-edge of ``clk_core`` (0.21 ns at the fast corner). The figures are at the
+1.42 ns from the pin. When the tester switches ``scan_en`` between shift and
+capture, the next rising edge of ``clk_core`` must come at least 1.34 ns
+after the switch and the next rising edge of ``clk_fabric`` at least 1.25 ns
+after it, and the switch must come at least 0.33 ns after the last rising
+edge of ``clk_core`` (0.20 ns at the fast corner). The figures are at the
 block's clock pins and include the constraints' uncertainty and on-chip
 variation. They leave no room within one 1176 ps cycle, so ``scan_en``
 switches while the clocks run at the scan shift period or are stopped. They
-come from a timing report of the released layout with ``scan_en`` free and an
-input delay of 0 on both clocks (run record-1.3).
+come from a timing report of the release 1.4 layout with ``scan_en`` free and
+an input delay of 0 on both clocks (``runs/release-1.4.rst``).

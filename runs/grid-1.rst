@@ -272,4 +272,46 @@ attempt           VDD drop     VSS drop     GRT over     M6 over      setup (ps)
 ================= ============ ============ ============ ============ ============ ============ ============
 6 with ECO        1.74%        1.16%        3,481        3,159        +30.3        +13.1        9,847
 7 with ECO        1.45%        1.16%        3,343        3,007        +30.7        +9.5         8,169
+1.3 (attempt 6)   2.06%        1.16%        3,395        3,091        +30.3        +2.0         10,872
+8 with ECO        1.24%        1.16%        3,733        3,310        +43.3        +9.7         8,832
 ================= ============ ============ ============ ============ ============ ============ ============
+
+Attempts 6 and 7 are timed with release 1.2's constraints, the other two rows with release 1.3's, whose SRAM
+hold checks are 55 ps. The setup and hold columns of rows 1.3 and 8 are sign-off's slack check; those of rows 6
+and 7 are the router's timing.
+
+Attempt 8: the row-end straps with release 1.3's constraints
+------------------------------------------------------------
+
+Release 1.3 lengthened the SRAM hold checks to 55 ps, and its layout (attempt 6's grid) came out with
+10,872 hold-repair cells, hold +2.0 ps and 14.44 mV on VDD at the same row end as before. Attempt 8 is attempt
+7's straps, now in ``flow/pdn.tcl`` with their full step (commit 0837df7), on release 1.3's constraints. The
+script reports the ends and the straps it adds::
+
+    pdn: VSS strap at 102.60 um for the row end at 106.06 um, nearest on that side 6.58 um
+    pdn: VSS strap at 31.52 um for the row end at 27.70 um, nearest on that side 6.98 um
+    pdn: VDD strap at 64.83 um for the row end at 69.01 um, nearest on that side 7.33 um
+    pdn: VSS strap at 5.43 um for the row end at 8.80 um, nearest on that side none
+    pdn: VDD strap at 90.89 um for the row end at 87.97 um, nearest on that side 6.11 um
+    pdn: 5 row-end straps
+
+The flow built the same routed DEF twice (SHA-256 449f5d3d...), once in a trial worktree and once from the
+commit. Global route ended at 3,733 tracks over the adjusted capacity on 2,821 gcell edges (M2 81, M3 35, M4
+213, M5 49, M6 3,310, M7 45), none short, tightest (108.3, 119.7) to (110.6, 122.0) um at 109%. The router's
+own timing of the routed layout read ``setup 21.8 ps, hold 11.1 ps`` before the setup ECO and +30.2 ps after
+it, where release 1.3's read hold -3.3 ps. Sign-off's parasitics, slack, power, ir, drc and routing checks then
+ran on it::
+
+    PASS  slack        42 of 42 items passed, 374 s
+    PASS  drc          3 of 3 items passed, 546 s
+    PASS  power        4 of 4 items passed, 678 s
+    PASS  ir           2 of 2 items passed, 907 s
+    figures: wire_length_um=1.324e+06 power_mw=97.291 period_ns=1.176 setup_slack_ns=0.043323
+        hold_slack_ns=0.009723
+
+The VDD drop is now 8.65 mV at the store-queue register files, as in release 1.2 away from the row ends. The
+worst logic instance is the clock buffer ``clkbuf_4_3_0_clk_core`` at (156.41, 106.65) um, 6.85 mV, at the row
+end east of the reorder-buffer column whose nearest VDD strap is 4.3 um away, where attempt 7 read 10.13 mV
+with a larger buffer load. The 6 um threshold leaves that end as it is. The layout has
+8,832 hold-repair cells (2,650 at SRAM inputs), 120,487 routed cells with 11.7% SLVT, and its worst SRAM-input
+hold is +11.9 ps. Every bound of release 1.2 is met, so attempt 8 became release 1.4 (``runs/release-1.4.rst``).

@@ -40,6 +40,9 @@ slack-1.3, release 1.2       2026-12-22 1176daf      sign-off (part)    +41.3 (b
 record-1.3                   2026-12-22 c7afc29      sign-off (part)    +30.3 (both)    0 (both)        +2.0        0         0          19,327 um2 122,219
 release-1.3, first run       2026-12-22 ed2c8d3      hand-off FAIL      -               -               -           0         -          -          122,219
 release-1.3                  2026-12-22 89b3376      SIGNOFF PASS       +30.3 (both)    0 (both)        +2.0        0         0          19,327 um2 122,219
+grid-1, attempt 8            2026-12-22 (trial)      sign-off (part)    +43.3 (both)    0 (both)        +9.7        0         0          -          120,487
+record-1.4                   2026-12-22 0837df7      sign-off (part)    +43.3 (both)    0 (both)        +9.7        0         0          19,079 um2 120,487
+release-1.4                  2026-12-22 b33dc0f      SIGNOFF PASS       +43.3 (both)    0 (both)        +9.7        0         0          19,079 um2 120,487
 ============================ ========== ============ ================== =============== =============== =========== ========= ========== ========== =======
 
 The start row of placement-2 is the placement-1 scripts on the RTL with the full mask cache. On clk_fabric the
@@ -87,9 +90,12 @@ The slack-1.3 row is sign-off's slack check on release 1.2's layout, rebuilt byt
 with the constraints of commit c7afc29 copied in, whose SRAM hold checks are 55 ps. Record-1.3 is the record run of the layout that the flow
 builds with those constraints. The first release run of it was stopped after ``make handoff`` failed on the
 model comparison's own measure, and release-1.3 is the release run after that fix (``runs/release-1.3.rst``).
+Attempt 8 of grid-1 is the row-end straps on release 1.3's constraints, timed by sign-off's parasitics, slack,
+power, ir, drc and routing checks; record-1.4 and release-1.4 are its record and release runs
+(``runs/release-1.4.rst``).
 The overflow column counts the gcell edges short of tracks when global routing ends; the tracks over the
 adjusted capacity on edges that still have free tracks are in each run's record.
 
 ``runs/signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run release-4 and rewrote
-it in runs record-1.1, record-1.2, record-1.2b, record-1.2c and record-1.3, and a later whole run holds its main figures
+it in runs record-1.1, record-1.2, record-1.2b, record-1.2c, record-1.3 and record-1.4, and a later whole run holds its main figures
 to it.
