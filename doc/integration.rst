@@ -212,8 +212,8 @@ pins adds to the block's own. Against 0.63 V the block's drop is 1.37% on
 these pins have 10.2 mV of ``VDD`` and 10.8 mV of ``VSS`` at this block. The
 block aims at 10.5 mV (1.5% of 0.7 V) on each rail and meets it. The worst
 drops of both rails are at the register files of the store queue (``VDD``) and
-the reorder buffer (``VSS``), in the single V5 cut of each pin's stack
-(``doc/ir_map.png``). The worst logic cell is a clock buffer at the east end
+the reorder buffer (``VSS``), two thirds of it in the single V5 cut of each
+pin's stack (``doc/ir_map.png``). The worst logic cell is a clock buffer at the east end
 of a row beside the reorder-buffer column, near (156.4, 106.7) um, at 6.85 mV
 on ``VDD``.
 
